@@ -1,0 +1,522 @@
+Galium-VDSP interface specification
+===================================
+
+Galium-VDSP is the vector DSP of a hearing-aid audio processor. It filters the
+bands of an analysis filterbank, one hardware thread per band, and hands the
+results to the synthesis filterbank. This note describes everything that can be
+seen at its ports and registers. It is written so that the block can be verified
+from it without reading the RTL.
+
+The block has eight threads (``THREADS`` = 8). Sizes below are for eight
+threads unless a formula is given.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 12 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock, 137 MHz (7.30 ns)
+   * - ``rst_core_n``
+     - in
+     - 1
+     -
+     - Core reset, active low
+   * - ``clk_cfg``
+     - in
+     - 1
+     -
+     - Configuration clock, 24.576 MHz, asynchronous to ``clk_core``
+   * - ``rst_cfg_n``
+     - in
+     - 1
+     -
+     - Configuration reset, active low
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - clk_core
+     - Input stream data, four Q1.15 samples, earliest sample in bits 15:0
+   * - ``s_axis_tuser``
+     - in
+     - 4
+     - clk_core
+     - Band of the frame
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - clk_core
+     - Last beat of a frame
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - clk_core
+     - Beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - clk_core
+     - Block accepts a beat
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - clk_core
+     - Output stream data, four Q1.15 samples
+   * - ``m_axis_tuser``
+     - out
+     - 4
+     - clk_core
+     - Band of the frame
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - clk_core
+     - Last (fourth) beat of a frame
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - clk_core
+     - Beat valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - clk_core
+     - Synthesis filterbank accepts a beat
+   * - ``ld_data``
+     - in
+     - 32
+     - clk_core
+     - Load data from the system DMA
+   * - ``ld_valid``
+     - in
+     - 1
+     - clk_core
+     - Load beat valid
+   * - ``ld_ready``
+     - out
+     - 1
+     - clk_core
+     - Block accepts a load beat
+   * - ``cfg_req``
+     - in
+     - 1
+     - clk_cfg
+     - Register request
+   * - ``cfg_we``
+     - in
+     - 1
+     - clk_cfg
+     - Write (1) or read (0)
+   * - ``cfg_addr``
+     - in
+     - 16
+     - clk_cfg
+     - Register word address
+   * - ``cfg_wdata``
+     - in
+     - 32
+     - clk_cfg
+     - Write data
+   * - ``cfg_rdata``
+     - out
+     - 32
+     - clk_cfg
+     - Read data, valid while ``cfg_ack`` is high after a read
+   * - ``cfg_ack``
+     - out
+     - 1
+     - clk_cfg
+     - Acknowledge
+   * - ``irq_frame_done``
+     - out
+     - 1
+     - clk_cfg
+     - Frame-done interrupt, level, active high
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - Test mode, 0 in function
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, 0 in function
+   * - ``scan_in``
+     - in
+     - 9
+     -
+     - Scan chain inputs, chains 0 to 7 on ``clk_core``, chain 8 on ``clk_cfg``
+   * - ``scan_out``
+     - out
+     - 9
+     -
+     - Scan chain outputs
+
+Every output is driven from a flip-flop. No path runs from an input port to an
+output port without a register between them.
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input delay
+     - Output delay
+   * - Input and output streams
+     - clk_core
+     - 2.9 ns
+     - 2.9 ns
+   * - Load port
+     - clk_core
+     - 3.65 ns
+     - 3.65 ns
+   * - Register port and interrupt
+     - clk_cfg
+     - 20 ns
+     - 20 ns
+
+Delays count from the mean arrival of the clock at the port registers.
+``m_axis_tready`` is the one input used before a register. It enables the
+output register and the pop of the output FIFO directly, which leaves it
+4.18 ns.
+
+Pin placement
+~~~~~~~~~~~~~
+
+The streams and the load port sit on the south edge, west to east: input
+stream, output stream, ``clk_core`` and ``rst_core_n``, load port. Inside each
+64-bit bus the pins are lane-interleaved with bit 0 westmost: ``tdata[0]``,
+``tdata[16]``, ``tdata[32]``, ``tdata[48]``, ``tdata[1]``, ``tdata[17]`` and so
+on up to ``tdata[63]``. TUSER, TLAST, TVALID and TREADY of a stream follow its
+data bus. ``ld_data`` interleaves its two halves the same way (``ld_data[0]``,
+``ld_data[16]``, ``ld_data[1]``, ...), followed by ``ld_valid`` and
+``ld_ready``. The register port, the interrupt, ``clk_cfg`` and ``rst_cfg_n``
+sit on the west edge, the test ports on the east edge. The pin script writes
+the order from a table (``flow/pins.tcl``).
+
+Input stream
+------------
+
+The input stream follows AXI4-Stream. A beat moves when ``s_axis_tvalid`` and
+``s_axis_tready`` are both high at a rising edge of ``clk_core``. The source
+must hold TDATA, TUSER and TLAST stable while TVALID is high and TREADY low.
+
+A frame is the sequence of beats up to and including the beat with TLAST. Its
+band is the TUSER of its first beat, and the TUSER of later beats is ignored. A
+frame is valid when TLAST comes on exactly its fourth beat. Beat ``w`` of a
+valid frame carries samples ``4w`` to ``4w+3`` of the band's 16-sample frame,
+sample ``4w`` in bits 15:0.
+
+The block handles each frame as follows.
+
+* A valid frame of an enabled band below ``THREADS`` is written into one of
+  the band's two input slots in the frame buffer. The band's thread becomes
+  able to run it once the TLAST beat has been written into the frame buffer,
+  not when it is accepted.
+* A frame whose band is 8 or above, or whose thread is disabled in
+  ``THREAD_ENABLE`` when its first beat is taken, is accepted and discarded
+  through its TLAST beat. It never stops the stream.
+* A frame whose TLAST comes on any beat other than the fourth is accepted and
+  discarded through its TLAST beat. The slot that it had started to fill is
+  used by the next frame of that band.
+* Each band holds at most two input frames. When the first beat of a frame for
+  an enabled band finds both slots full, it waits at the head of the input FIFO
+  and no later beat of any band passes it. ``s_axis_tready`` then falls once
+  the FIFO is full. A band stalled by the output stream therefore stops the
+  input stream for all bands.
+
+An input slot is freed when its thread ends the frame (its EOF operation
+issues).
+
+Output stream
+-------------
+
+Each frame that a thread completes is sent as four beats with TUSER equal to
+the band and TLAST on the fourth beat. Frames go out in the order in which
+their threads completed them. ``m_axis_tvalid``, TDATA, TUSER and TLAST come
+from registers and hold while ``m_axis_tready`` is low. A band has two output
+halves in the frame buffer. A thread starts a frame only when the half that it
+will write has been sent completely, so an output frame is never overwritten
+before it has left.
+
+Output word ``w`` of a frame holds output samples ``4w`` to ``4w+3``. For the
+filter program these are ``y[n] = sum(c[k] * x[n-k], k = 0..31)``, computed
+with 40-bit accumulation, shifted right by 15, rounded half to even and
+saturated to 16 bits.
+
+Load port
+---------
+
+The load port writes coefficient and state banks from the system DMA. The host
+first writes ``LOAD_CONTROL`` with the bank, the first word and the word count.
+The block then raises ``ld_ready`` whenever it can take a beat, and a beat
+moves when ``ld_valid`` and ``ld_ready`` are both high at a rising edge of
+``clk_core``. Each 64-bit word takes two beats, the low half (bits 31:0) first.
+Words follow from the first word upwards, ``2 x count`` beats in all. Each beat
+is written into the bank with the bit mask selecting its half, so no
+read-modify-write takes place. ``LOAD_STATUS`` shows the load busy until the
+last beat has been written into the bank. While no load is busy ``ld_ready`` is
+low and ``ld_valid`` is ignored. A write of ``LOAD_CONTROL`` during a busy load
+is ignored.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge on ``clk_cfg``.
+
+1. The host drives ``cfg_we``, ``cfg_addr`` and, for a write, ``cfg_wdata``,
+   and raises ``cfg_req``. It holds all of them until it sees ``cfg_ack``
+   high.
+2. The block performs the access and raises ``cfg_ack``. After a read,
+   ``cfg_rdata`` is valid while ``cfg_ack`` is high.
+3. The host lowers ``cfg_req``.
+4. The block lowers ``cfg_ack``. The host raises ``cfg_req`` again only after
+   it has seen ``cfg_ack`` low.
+
+Inputs may change up to 20 ns after a ``clk_cfg`` edge. All of them are
+captured in ``clk_cfg`` registers at the pins. Requests to the registers at
+0x0000 and 0x0001 are answered in the ``clk_cfg`` domain. Every other request
+crosses into ``clk_core``. A crossing access takes about six ``clk_cfg``
+cycles, plus the wait for a memory slot where it reads a bank or touches the op
+list.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are word addresses. Addresses that are not listed read 0, ignore
+writes and are acknowledged normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 8 8 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x47560108
+     - 0x47560100 + ``THREADS``
+   * - 0x0001
+     - ``STATUS``
+     - RO
+     - 
+     - Bit 0: core in reset. Bit 1: level of ``irq_frame_done``
+   * - 0x0100
+     - ``CONTROL``
+     - WO
+     - 
+     - Bit 0: writing 1 clears both performance counters and the three event
+       counters. Reads 0
+   * - 0x0101
+     - ``THREAD_ENABLE``
+     - RW
+     - 0
+     - Bit ``t`` enables thread ``t``
+   * - 0x0102
+     - ``FRAME_DONE``
+     - RW1C
+     - 0
+     - Bit ``t`` is set when thread ``t`` ends a frame. Writing 1 clears it
+   * - 0x0103
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - ``irq_frame_done`` is high while any bit of
+       ``FRAME_DONE & IRQ_ENABLE`` is set
+   * - 0x0104
+     - ``LOAD_CONTROL``
+     - RW
+     - 0
+     - Bits 2:0 bank (0 and 1 coefficient banks, 2 and 3 state banks), bits
+       15:8 first word, bits 23:16 word count minus 1. A write starts a load
+   * - 0x0105
+     - ``LOAD_STATUS``
+     - RO
+     - 0
+     - Bit 0 busy, bits 16:8 words not yet written
+   * - 0x0106
+     - ``PERF_READY_CYCLES``
+     - RO
+     - 0
+     - Cycles in which six or more threads are active
+   * - 0x0107
+     - ``PERF_ISSUED``
+     - RO
+     - 0
+     - Operations issued in those cycles
+   * - 0x0108
+     - ``THREAD_ACTIVE``
+     - RO
+     - 0
+     - Bit ``t``: thread ``t`` is active
+   * - 0x0109
+     - ``EVENT_BANK_CONFLICT``
+     - RO
+     - 0
+     - Cycles in which the scheduler passed over a thread that could issue but
+       for a booked memory slot
+   * - 0x010A
+     - ``EVENT_WRITE_THROUGH``
+     - RO
+     - 0
+     - Cycles in which an operation read a register-file row in the cycle that
+       row was written
+   * - 0x010B
+     - ``EVENT_WAKE``
+     - RO
+     - 0
+     - Thread wake-ups
+   * - 0x1000 to 0x10FF
+     - ``OP_LIST``
+     - RW
+     - kept
+     - Operation word ``n`` at 0x1000 + ``n``
+   * - 0x2000 to 0x29FF
+     - ``BANK_READ``
+     - RO
+     - kept
+     - Bits 31:0 or 63:32 of a bank word, at 0x2000 + bank x 0x200 +
+       word x 2 + half. Banks 0 to 4: coefficient banks 0 and 1, state banks 0
+       and 1, frame buffer
+
+A thread is active from its wake-up until its EOF operation issues. All five
+counters are 32 bits wide and wrap.
+
+Memory maps
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Contents for thread ``t``
+   * - Coefficient bank ``t mod 2``
+     - 64 words from ``(t div 2) x 64``
+   * - State bank ``t mod 2``
+     - 64 words from ``(t div 2) x 64``, addressed circularly
+   * - Frame buffer
+     - Band ``t`` input slot ``s`` word ``w`` at ``16t + 4s + w``, output half
+       ``h`` word ``w`` at ``16t + 8 + 4h + w``
+   * - Op list
+     - 32 words from ``32t``
+
+For other thread counts a bank region is the largest power of two that fits
+``256 / ceil(THREADS / 2)`` words, and an op-list region the largest power of
+two that fits ``256 / THREADS`` words.
+
+Interrupt
+~~~~~~~~~
+
+``irq_frame_done`` is a level from a ``clk_cfg`` register. It follows
+``FRAME_DONE & IRQ_ENABLE`` through a two-flop synchronizer and a register, so
+it rises or falls three to four ``clk_cfg`` cycles after the core register
+changes.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it clears
+   * - ``rst_core_n``
+     - 4 ``clk_core`` cycles
+     - Threads, pointers, accumulators, frame slots and output halves, stream
+       and load FIFOs, the load descriptor, the core registers and counters,
+       the core side of the register handshake
+   * - ``rst_cfg_n``
+     - 3 ``clk_cfg`` cycles
+     - ``cfg_ack``, ``cfg_rdata``, ``irq_frame_done`` and the
+       ``clk_cfg`` side of the register handshake
+
+Both resets may be asserted at any time, without a clock edge. Release is
+synchronized inside the block. Reset values after both resets are the ones in
+the register map.
+
+A core reset alone keeps the contents of all six memories (coefficients, delay
+lines, frame buffer and op list). From the assertion of ``rst_core_n``
+``s_axis_tready``, ``m_axis_tvalid`` and ``ld_ready`` are low, and they stay
+low until the core has left reset, so no port accepts a transfer while the
+logic behind it is in reset. An output frame that was being sent is cut off
+and is not sent again. The first beat on ``s_axis`` after a core reset starts
+a new frame, so the rest of a frame that was interrupted is discarded as an
+invalid frame. A register access to a core register or memory that is in
+progress or arrives during a core reset waits and is done once the core has
+left reset. Vector registers are not reset, so a program must write a register
+before it reads it. The core reset is synchronized on assertion too, so every
+register of the core changes at a clock edge and no memory receives a partial
+write at a wrong address.
+
+A configuration reset alone ends the handshake on the ``clk_cfg`` side. A
+crossing access that the core has already taken is completed once by the
+core, with its original address and data, and its acknowledge is dropped.
+After the reset the ``clk_cfg`` side starts no crossing request until it sees
+the core's acknowledge low. A write that meets a configuration reset therefore
+takes effect completely or not at all.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Both register-file write ports in one cycle
+     - They never write one thread in the same cycle (the loads of a thread
+       write four cycles before its writeback, and a thread has at most one
+       operation between operand read and writeback). Writes to two threads
+       both take effect.
+   * - A read of a register in the cycle in which it is written
+     - The read returns the new value.
+   * - Pipeline access and port access to one memory in one cycle
+     - The pipeline's access was booked when its operation issued and goes
+       first. A port takes the next free slot, and a port that has waited
+       eight cycles has the next slot reserved, so it waits at most about nine
+       cycles. No memory ever receives two accesses in one cycle.
+   * - Register access during a core reset
+     - Acknowledged after the core has left reset. ``clk_cfg`` registers
+       (0x0000, 0x0001) answer at once.
+   * - A frame for a busy thread
+     - Written into the band's other input slot if that is free, and run when
+       the current frame ends. With both slots full the stream stalls.
+   * - A frame for a disabled thread, or a band of 8 or above
+     - Discarded. Frames already complete in a disabled band's slots stay and
+       run when the thread is enabled again. A thread that is disabled while
+       active completes its frame.
+   * - Host write to the op list of an idle thread
+     - Takes effect for the next frame, including word 0, because the first
+       operation is fetched at every wake-up.
+   * - Host write to the op list of a running thread
+     - The write takes a free op-list cycle. The thread runs each operation
+       word either as it was before the write or as written, depending on
+       whether it had already been fetched. The host should disable the
+       thread and wait for it to go idle (``THREAD_ACTIVE``) before it
+       rewrites its program.
+   * - ``LOAD_CONTROL`` written during a busy load
+     - Ignored.
+   * - Load-port write to a region that a thread is using
+     - Both accesses take place in their own slots. The thread sees the old or
+       the new word, depending on the order of the slots. The host should load
+       a thread's regions while the thread is disabled.

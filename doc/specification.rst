@@ -1,0 +1,389 @@
+Galium-VDSP specification
+=========================
+
+Galium-VDSP is the vector DSP of a hearing-aid audio processor. It runs the
+per-band filters of an analysis and synthesis filterbank: eight hardware
+threads, one per band, share one four-lane pipeline of 16 x 16 multiplies with
+40-bit accumulation. It is delivered as one flat hard macro on IHP SG13G2 with a
+137 MHz core clock, about 31,000 placed cells and six single-port SRAMs.
+
+What is seen at the ports and registers is in the interface specification. This
+note gives the operation set, the pipeline, the memories, the clocking and
+resets, the floorplan and the sizes that follow from them.
+
+Threads and operations
+----------------------
+
+Each thread owns four 64-bit vector registers ``v0`` to ``v3`` (four Q1.15
+lanes each), one accumulator of four 40-bit lanes, a set of pointers and a
+region in each memory. Its program is a list of already decoded operations in
+its op-list region. A thread wakes when a frame of its band is complete in the
+frame buffer and the output half that it will write is free. It then runs its
+program from word 0 until an EOF operation.
+
+Thread state
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Bits
+     - Use
+   * - ``CP``
+     - 8
+     - Coefficient pointer, word ``CP[7:2]`` and element ``CP[1:0]`` of the
+       thread's coefficient region
+   * - ``WP``
+     - 4
+     - Window pointer, first register ``WP[3:2]`` and sample offset
+       ``WP[1:0]``
+   * - ``SP``
+     - 6
+     - Delay-line read pointer in the state region
+   * - ``HP``
+     - 6
+     - Delay-line write pointer in the state region
+   * - ``IW``, ``OW``
+     - 2, 2
+     - Input and output word of the current frame, 0 at each wake-up
+   * - ``PC``
+     - 5
+     - Op-list word, 0 at each wake-up
+   * - accumulator
+     - 4 x 40
+     - Wraps modulo 2^40, 0 after a core reset
+
+``CP``, ``WP``, ``SP`` and ``HP`` keep their values from one frame to the next
+and are 0 after a core reset. The vector registers are not reset.
+
+The window of a MAC is the run of four samples that starts at sample
+``WP[1:0]`` of the eight samples ``v[r]`` lanes 0 to 3 followed by
+``v[(r+1) mod 4]`` lanes 0 to 3, with ``r = WP[3:2]``. The coefficient word is
+word ``CP[7:2]`` of the thread's coefficient region. A broadcast MAC gives every
+lane element ``CP[1:0]`` of that word, a vector MAC gives lane ``j`` element
+``j``.
+
+Operation words
+~~~~~~~~~~~~~~~
+
+The opcode is in bits 31:28. Fields that an operation does not use are
+ignored, and opcodes that are not listed issue as no-operations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 50
+
+   * - Opcode
+     - Name
+     - Fields
+     - Effect
+   * - 0x1
+     - MAC
+     - 27:23 count - 1, 22 ``pl``, 21 ``vec``, 20:19 ``cstep``, 18 ``wstep``
+     - Issues ``count`` times. Each issue adds ``window[j] * coef[j]`` to
+       accumulator lane ``j``. With ``pl`` set and ``WP[1:0] = 1`` it also
+       loads state word ``SP`` into ``v[(WP[3:2] + 2) mod 4]`` and increments
+       ``SP``. Then ``WP`` advances by ``wstep`` and ``CP`` by ``cstep``
+       (0 none, 1 up, 2 down, 3 none), one element in broadcast mode and one
+       word in vector mode
+   * - 0x2
+     - WB
+     - 27:26 ``rd``, 25:21 shift, 20 ``clr``, 19 ``pl``, 18:17 ``pld``
+     - ``v[rd]`` lane ``j`` = saturate(round(accumulator lane ``j`` >> shift)).
+       ``clr`` clears the accumulator. ``pl`` loads state word ``SP`` into
+       ``v[pld]`` and increments ``SP``
+   * - 0x3
+     - ST
+     - 27:26 ``rs``, 25:24 destination, 19 ``pl``, 18:17 ``pld``
+     - Stores ``v[rs]``: destination 0 to output word ``OW`` (then ``OW`` + 1),
+       destination 1 to state word ``HP`` (then ``HP`` + 1), 2 and 3 nowhere.
+       ``pl`` as for WB
+   * - 0x4
+     - LD
+     - 27:26 ``rd``, 25:24 source
+     - Source 0 state word ``SP`` (then ``SP`` + 1), 1 input word ``IW`` (then
+       ``IW`` + 1), 2 coefficient word ``CP[7:2]``, 3 nothing
+   * - 0x5
+     - CPY
+     - 27:23 count - 1
+     - Issues ``count`` times. Each copies input word ``IW`` to state word
+       ``HP`` and increments both
+   * - 0x6
+     - SETP
+     - 27 set ``CP``, 26 set ``WP``, 25 set ``SP``, 24:17 ``CP``, 16:13 ``WP``,
+       12:7 offset
+     - Sets ``CP`` and ``WP`` to the values given and ``SP`` to ``HP`` +
+       offset
+   * - 0x7
+     - EOF
+     -
+     - Ends the frame. The output half is queued for sending, the input slot is
+       freed, ``FRAME_DONE`` is set and the thread goes idle
+
+The shift takes the 40-bit accumulator lane arithmetically right by 0 to 31
+places. The bits shifted out round the result half to even: the result goes up
+by one when they exceed one half, or equal one half and the result is odd. The
+rounded value is saturated to -32768 and 32767. Multiplies are signed
+16 x 16 bits, and products are sign-extended to 40 bits. State addresses wrap
+inside the thread's region. After an operation whose repeat has ended, ``PC``
+moves to the next word and wraps inside the region.
+
+Pipeline
+--------
+
+One operation issues per cycle. Each occupies the stages below for one cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - SEL
+     - c
+     - Round-robin choice among eligible threads, bank-slot booking,
+       registered one-hot selection
+   * - DEC
+     - c+1
+     - Decode, pointer update, memory read addresses, one-hot register-file
+       read selects
+   * - RD
+     - c+2
+     - Register-file read with write-through, memory read data out
+   * - OPA
+     - c+3
+     - Window alignment, coefficient broadcast, loads written into the
+       register file (write port 1), stores written to their memory
+   * - MUL1
+     - c+4
+     - Partial products and compression
+   * - MUL2
+     - c+5
+     - Final adder
+   * - ACC
+     - c+6
+     - Accumulate, or for WB read, shift, round and saturate
+   * - WB
+     - c+7
+     - Register-file write (write port 0)
+
+A thread is eligible when it is active, its next operation is in its op
+register, its previous issue was at least five cycles earlier, and the memory
+slots that the operation needs are free. The five-cycle spacing puts the next
+operand read in or after the writeback cycle of the previous operation, so no
+thread has two operations between RD and WB. Write-through in the register
+file then covers every hazard inside a thread and no other bypass exists.
+Operand read to accumulator writeback is five cycles (RD to the end of ACC),
+against the limit of six.
+
+With five or more threads active the issue slot can be filled every cycle.
+Only memory conflicts cost slots.
+
+Operation fetch
+~~~~~~~~~~~~~~~
+
+Each thread keeps its next operation in an op register, so SEL sees the real
+operation of every candidate (design review R1). When an operation issues for
+the last time of its repeat count, the op list is read for the thread's next
+word in the following cycle. The word reaches the op register two cycles after
+issue, before the thread can issue again. At a wake-up the word at ``PC`` = 0
+is fetched in a free op-list cycle, and the thread becomes eligible when it has
+arrived, so a program rewritten while the thread was idle runs from its new
+first word.
+
+Memory slots
+~~~~~~~~~~~~
+
+A slot of a memory is the cycle in which its inputs are presented. The SRAM
+samples them at the end of that cycle, and its read data is captured in
+registers at the SRAM's pins at the end of the next cycle.
+
+* Reads of the pipeline use slot c+1 (DEC). The address is computed in DEC from
+  the thread's pointers.
+* Writes of the pipeline (ST, and the write half of CPY) use slot c+3 (OPA).
+  The data was captured at the end of RD, and the write happens at the edge
+  that ends OPA, two edges after the operation's read edge (design review R2).
+* SEL books both slots of the operation that it chooses, and passes over a
+  thread whose slots are booked already.
+* Ports (streams, load port, register port) take slot c+1 of a memory in cycle
+  c only when SEL has not booked it. A port that has waited eight cycles
+  reserves the next slot, and SEL treats it as booked.
+
+No memory receives two accesses in one slot. The RTL asserts this for every
+memory.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Contents
+   * - Coefficient banks 0 and 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Coefficients of the even and the odd threads, 64 words a thread
+   * - State banks 0 and 1
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Delay lines of the even and the odd threads, 64 words a thread
+   * - Frame buffer
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - Two input slots and two output halves of four words for each band
+       (128 of 256 words)
+   * - Op list
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - 32 operation words a thread
+
+The thread parity split lets consecutive issues of an even and an odd thread
+read different coefficient and state banks. A_DLY is tied high and the BIST
+inputs are tied off. The memory maps are in the interface specification.
+
+Frames
+------
+
+Each band has two input slots with a count of 0 to 2 complete frames, and two
+output halves. The stream input writes the four words of a valid frame into the
+band's write slot and counts the frame when its TLAST word has been written
+(design review R5). A thread wakes when its band has a complete frame, the
+output half that it will write next has been sent, and the thread is enabled.
+EOF frees the input slot and queues the output half for the stream output,
+which frees the half after its fourth beat has been accepted (design review
+R6).
+
+A frame whose band is disabled or has no thread is discarded as a whole, so
+it never holds the input stream. The choice is made at the frame's first beat,
+so a change of ``THREAD_ENABLE`` takes effect at a frame boundary. A frame
+whose TLAST is not on its fourth beat is discarded, which also covers the rest
+of a frame cut by a core reset.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Thread scheduler
+     - ``scheduler``
+     - Thread state, op registers and their fetch, eligibility, slot booking,
+       round-robin selection
+   * - Decode
+     - ``decode``
+     - Operation decode, pointer file, memory addresses, datapath control
+   * - Frame tracker
+     - ``frame_tracker``
+     - Input slot counts, output halves, wake-up condition
+   * - Memory arbiters
+     - ``bank_arbiter``, ``op_store``
+     - One per memory: SRAM wrapper, slot arbitration, read capture registers
+   * - Datapath
+     - ``datapath``, ``regfile``, ``acc_file``, ``mac_lane``
+     - Register file, operand alignment, four MAC lanes with accumulators and
+       writeback
+   * - Ports
+     - ``stream_in``, ``stream_out``, ``load_port``
+     - Pin registers, FIFOs, frame parsing, memory requests
+   * - Register port
+     - ``cfg_port``, ``core_regs``
+     - ``clk_cfg`` side with local registers, ``clk_core`` side with the core
+       registers and counters
+   * - Wrappers
+     - ``sram_256x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - Kit macros, clock gates and synchronizers
+
+Register file
+~~~~~~~~~~~~~
+
+The register file has ``THREADS`` x 4 rows of 64 bits in scan flip-flops, three
+read ports and two write ports. Read ports 0 and 1 give the two window
+registers and port 2 the store source. Write port 0 takes the writeback result
+at the end of WB, write port 1 the load data at the end of OPA. Both write
+ports come straight from registers. Each row has its own clock gate. The read
+selects are registered one-hot in DEC and replicated per read port and per
+16-bit lane slice, so that no select flip-flop drives more than 16 bit slices.
+A read of a row that is written in the same cycle returns the written value.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 137 MHz and ``clk_cfg`` at 24.576 MHz, asynchronous to
+each other. Every crossing goes through ``sync_2ff`` or is held data qualified
+by a synchronized signal:
+
+* the register request, synchronized into ``clk_core``, qualifies the held
+  address, write enable and write data (loaded only when a transfer starts);
+* the acknowledge, synchronized into ``clk_cfg``, qualifies the held read
+  data (loaded only when an access completes);
+* the interrupt level and the core-in-reset flag are synchronized into
+  ``clk_cfg``.
+
+The core reset passes a two-stage ``reset_sync`` (asynchronous assertion,
+synchronized release) and then one more register. Every core register except
+the three port handshake outputs takes that registered reset synchronously, so
+that no SRAM input and nothing in its fan-in changes between clock edges. The
+SRAM samples its address up to 0.85 ns after the clock at the slow corner, and
+an asynchronous clear in that window could write a word at a mixed address
+(design review R7). The handshake outputs ``s_axis_tready``, ``m_axis_tvalid``
+and ``ld_ready`` are cleared asynchronously by the synchronizer's output, so
+they fall as soon as the reset is asserted. The core registers are reset at the
+second ``clk_core`` edge after ``rst_core_n`` falls. Four cycles are therefore
+a safe minimum length with one cycle of margin on each side.
+
+The ``clk_cfg`` logic uses its own ``reset_sync`` as an asynchronous clear.
+Three ``clk_cfg`` cycles let the synchronizer and the handshake registers
+clear. The data registers of the crossing have no reset, so a reset of one
+domain never changes data that the other domain is still using.
+
+Test
+----
+
+Scan replaces every flip-flop. There are nine chains, eight on ``clk_core``
+and one on ``clk_cfg``, so no chain mixes clocks and no lockup latch is needed.
+In scan shift mode both clocks run at 25 MHz (40 ns) and ``scan_en`` and
+``test_mode`` are 1. ``test_mode`` bypasses both reset synchronizers and the
+registered core reset. Clock gates (``sg13g2_slgcp_1``) take ``scan_en`` as
+their test enable. They are placed per register-file row, per accumulator
+entry and per pipeline stage.
+
+Filter workload
+---------------
+
+The workload of the throughput requirement is eight bands, each a 16-sample
+frame through a 32-tap filter. Group ``g`` of four outputs is computed by 32
+broadcast MACs, lane ``j`` holding output ``4g + j``. The MACs of a group run
+``k`` from 31 down to 0, and each multiplies coefficient ``c[k]`` with the
+window that starts at sample ``4g - k``. The window therefore walks forward one
+sample per MAC while the coefficient pointer walks down one element. The vector
+registers form a ring of four sample words, and every fourth MAC loads the next
+word of the delay line into the ring.
+
+.. code-block:: text
+
+    0  CPY  count 4                      input words to the delay line
+    1  SETP CP=31 WP=1 SP=HP-12          group 0
+    2  LD   v0 from state
+    3  LD   v1 from state
+    4  MAC  count 32, pl, broadcast, CP down, WP up
+    5  SETP CP=31 WP=5 SP=HP-11          group 1
+    6  WB   v3, shift 15, clear, pl to v1
+    7  ST   v3 to output, pl to v2
+    8  MAC  count 32, pl, broadcast, CP down, WP up
+    9  SETP CP=31 WP=9 SP=HP-10          group 2
+   10  WB   v0, shift 15, clear, pl to v2
+   11  ST   v0 to output, pl to v3
+   12  MAC  count 32, pl, broadcast, CP down, WP up
+   13  SETP CP=31 WP=13 SP=HP-9          group 3
+   14  WB   v1, shift 15, clear, pl to v3
+   15  ST   v1 to output, pl to v0
+   16  MAC  count 32, pl, broadcast, CP down, WP up
+   17  WB   v2, shift 15, clear
+   18  ST   v2 to output
+   19  EOF
+
+The program is 20 words and 147 issues a band, 1,176 issues for the eight
+bands.

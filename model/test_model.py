@@ -1,0 +1,159 @@
+import random
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import galium_model as model
+
+
+def random_sample(generator):
+    return generator.randint(-32768, 32767)
+
+
+class RoundingTest(unittest.TestCase):
+    def test_ties_to_even(self):
+        cases = [
+            (1, 1, 0), (3, 1, 2), (5, 1, 2), (7, 1, 4),
+            (-1, 1, 0), (-3, 1, -2), (-5, 1, -2), (-7, 1, -4),
+            (0x4000, 15, 0), (0xC000, 15, 2), (0x14000, 15, 2),
+            (-0x4000, 15, 0), (-0xC000, 15, -2), (-0x14000, 15, -2),
+        ]
+        for value, shift, expected in cases:
+            with self.subTest(value=value, shift=shift):
+                self.assertEqual(model.rne(value, shift), expected)
+
+    def test_non_ties(self):
+        self.assertEqual(model.rne(0x4001, 15), 1)
+        self.assertEqual(model.rne(0x3FFF, 15), 0)
+        self.assertEqual(model.rne(-0x4001, 15), -1)
+        self.assertEqual(model.rne(-0x3FFF, 15), 0)
+
+    def test_shift_zero(self):
+        for value in (0, 1, -1, 12345, -12345, (1 << 39) - 1, -(1 << 39)):
+            self.assertEqual(model.rne(value, 0), value)
+        self.assertEqual(model.writeback(32767, 0), 32767)
+        self.assertEqual(model.writeback(32768, 0), 32767)
+        self.assertEqual(model.writeback(-32768, 0), -32768)
+        self.assertEqual(model.writeback(-32769, 0), -32768)
+
+    def test_shift_31(self):
+        half = 1 << 30
+        self.assertEqual(model.rne(half, 31), 0)
+        self.assertEqual(model.rne(3 * half, 31), 2)
+        self.assertEqual(model.rne(-half, 31), 0)
+        self.assertEqual(model.rne(-3 * half, 31), -2)
+        self.assertEqual(model.rne(half + 1, 31), 1)
+        self.assertEqual(model.rne(-half - 1, 31), -1)
+        self.assertEqual(model.writeback((1 << 39) - 1, 31), 256)
+        self.assertEqual(model.writeback(-(1 << 39), 31), -256)
+
+    def test_saturation(self):
+        self.assertEqual(model.sat16(40000), 32767)
+        self.assertEqual(model.sat16(-40000), -32768)
+        self.assertEqual(model.writeback(0x3FFFC000, 15), 32767)
+        self.assertEqual(model.writeback(0x3FFF8000, 15), 32767)
+        self.assertEqual(model.writeback(0x3FFF4000, 15), 32766)
+        self.assertEqual(model.writeback(-0x40000000, 15), -32768)
+        self.assertEqual(model.writeback(-0x40004000, 15), -32768)
+
+    def test_accumulator_wraps(self):
+        self.assertEqual(model.wrap_acc(1 << 39), -(1 << 39))
+        self.assertEqual(model.wrap_acc((1 << 40) + 5), 5)
+        self.assertEqual(model.wrap_acc(-(1 << 39) - 1), (1 << 39) - 1)
+
+
+class FirTest(unittest.TestCase):
+    def test_fir_matches_convolution(self):
+        generator = random.Random(7)
+        threads = model.THREADS
+        coef_banks = [[generator.getrandbits(64) for _ in range(model.BANK_WORDS)] for _ in range(2)]
+        state_banks = [[generator.getrandbits(64) for _ in range(model.BANK_WORDS)] for _ in range(2)]
+        # Moderate taps so that some outputs saturate and most do not
+        for thread in range(threads):
+            base = (thread >> 1) * model.bank_region_words(threads)
+            for word in range(8):
+                taps = [int(generator.gauss(0, 0.14) * 32768) for _ in range(4)]
+                coef_banks[thread & 1][base + word] = model.pack([model.sat16(tap) for tap in taps])
+        machine = model.workload_machine(coef_banks, state_banks)
+
+        history = []
+        coefficients = []
+        for thread in range(threads):
+            base = (thread >> 1) * model.bank_region_words(threads)
+            words = [state_banks[thread & 1][base + 56 + index] for index in range(8)]
+            history.append([sample for word in words for sample in model.unpack(word)])
+            taps = [sample for word in coef_banks[thread & 1][base:base + 8] for sample in model.unpack(word)]
+            coefficients.append(taps)
+
+        saturated = 0
+        checked = 0
+        for frame in range(5):
+            bands = list(range(threads))
+            generator.shuffle(bands)
+            for band in bands:
+                samples = [random_sample(generator) for _ in range(16)]
+                beats = [model.pack(samples[4 * word:4 * word + 4]) for word in range(4)]
+                output = machine.offer_frame(band, beats)
+                history[band] += samples
+                expected = []
+                for index in range(16):
+                    position = len(history[band]) - 16 + index
+                    total = sum(coefficients[band][tap] * history[band][position - tap] for tap in range(32))
+                    value = model.writeback(total, 15)
+                    saturated += value in (32767, -32768)
+                    expected.append(value)
+                actual = [sample for word in output for sample in model.unpack(word)]
+                self.assertEqual(actual, expected, f"band {band} frame {frame}")
+                checked += 16
+        self.assertGreater(saturated, 0)
+        self.assertLess(saturated, checked // 10)
+
+    def test_fir_issue_count(self):
+        self.assertEqual(model.program_issues(model.fir_program()), 147)
+        self.assertEqual(len(model.fir_program()), 20)
+
+
+class FrameTest(unittest.TestCase):
+    def build(self, enable):
+        generator = random.Random(11)
+        coef_banks = [[generator.getrandbits(64) for _ in range(model.BANK_WORDS)] for _ in range(2)]
+        state_banks = [[generator.getrandbits(64) for _ in range(model.BANK_WORDS)] for _ in range(2)]
+        machine = model.workload_machine(coef_banks, state_banks)
+        machine.enable = enable
+        return machine
+
+    def test_discarded_frames(self):
+        generator = random.Random(12)
+        valid = [(band, [generator.getrandbits(64) for _ in range(4)]) for band in (0, 3, 0, 7, 3, 0)]
+        reference = self.build(0xFF)
+        expected = [reference.offer_frame(band, beats) for band, beats in valid]
+
+        machine = self.build(0xDF)
+        outputs = []
+        for band, beats in valid:
+            for length in (1, 2, 3, 5, 6):
+                junk = [generator.getrandbits(64) for _ in range(length)]
+                self.assertIsNone(machine.offer_frame(band, junk))
+            self.assertIsNone(machine.offer_frame(5, beats))
+            self.assertIsNone(machine.offer_frame(8 + band, beats))
+            outputs.append(machine.offer_frame(band, beats))
+        self.assertEqual(outputs, expected)
+        self.assertEqual(machine.issues, reference.issues)
+        self.assertEqual(machine.traces[5], [])
+
+    def test_slots_alternate(self):
+        machine = self.build(0xFF)
+        words = [[0x1111 * (frame + 1)] * 4 for frame in range(3)]
+        for frame, beats in enumerate(words):
+            machine.offer_frame(2, beats)
+            self.assertIsNone(machine.offer_frame(2, beats[:3]))
+            slot = frame % 2
+            self.assertEqual(machine.frame_buffer[2 * 16 + slot * 4], beats[0])
+            self.assertEqual(machine.write_slot[2], (frame + 1) % 2)
+            self.assertEqual(machine.output_half[2], (frame + 1) % 2)
+
+
+if __name__ == "__main__":
+    unittest.main()
