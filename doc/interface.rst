@@ -468,8 +468,9 @@ register of the core changes at a clock edge and no memory receives a partial
 write at a wrong address.
 
 A configuration reset alone ends the handshake on the ``clk_cfg`` side. A
-crossing access that the core has already taken is completed once by the
-core, with its original address and data, and its acknowledge is dropped.
+crossing access that the core has already copied is either completed with its
+original address and data or dropped, if it was still waiting for a memory
+slot when the request fell. Its acknowledge is not delivered.
 After the reset the ``clk_cfg`` side starts no crossing request until it sees
 the core's acknowledge low. A write that meets a configuration reset therefore
 takes effect completely or not at all.

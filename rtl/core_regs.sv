@@ -1,0 +1,441 @@
+// Core-clock side of the register port with the control, status and counter registers.
+module core_regs #(
+  parameter int THREADS = 8
+) (
+  input  logic                clk,
+  input  logic                core_reset_n,
+
+  // CROSSING FROM CLK_CFG
+  input  logic                cross_request,
+  input  logic                cross_write,
+  input  logic [15:0]         cross_address,
+  input  logic [31:0]         cross_write_data,
+  output logic                cross_acknowledge,
+  output logic [31:0]         cross_read_data,
+  output logic                irq_level,
+
+  // CONTROL
+  output logic [THREADS-1:0]  thread_enable,
+  input  logic [THREADS-1:0]  thread_active,
+  input  logic                issue,
+  input  logic [THREADS-1:0]  eof,
+  input  logic                event_bank_conflict,
+  input  logic                event_write_through,
+  input  logic                event_thread_wake,
+
+  // LOAD PORT
+  output logic                load_start,
+  output logic [1:0]          load_bank,
+  output logic [7:0]          load_first,
+  output logic [7:0]          load_count,
+  input  logic                load_busy,
+  input  logic [8:0]          load_remaining,
+
+  // COEFFICIENT BANK 0 READ REQUEST
+  output logic                coef0_req,
+  output logic                coef0_write,
+  output logic [7:0]          coef0_address,
+  output logic [63:0]         coef0_write_data,
+  output logic [63:0]         coef0_bit_mask,
+  input  logic                coef0_grant,
+  input  logic [63:0]         coef0_read_data,
+
+  // COEFFICIENT BANK 1 READ REQUEST
+  output logic                coef1_req,
+  output logic                coef1_write,
+  output logic [7:0]          coef1_address,
+  output logic [63:0]         coef1_write_data,
+  output logic [63:0]         coef1_bit_mask,
+  input  logic                coef1_grant,
+  input  logic [63:0]         coef1_read_data,
+
+  // STATE BANK 0 READ REQUEST
+  output logic                state0_req,
+  output logic                state0_write,
+  output logic [7:0]          state0_address,
+  output logic [63:0]         state0_write_data,
+  output logic [63:0]         state0_bit_mask,
+  input  logic                state0_grant,
+  input  logic [63:0]         state0_read_data,
+
+  // STATE BANK 1 READ REQUEST
+  output logic                state1_req,
+  output logic                state1_write,
+  output logic [7:0]          state1_address,
+  output logic [63:0]         state1_write_data,
+  output logic [63:0]         state1_bit_mask,
+  input  logic                state1_grant,
+  input  logic [63:0]         state1_read_data,
+
+  // FRAME BUFFER READ REQUEST
+  output logic                frame_req,
+  output logic                frame_write,
+  output logic [7:0]          frame_address,
+  output logic [63:0]         frame_write_data,
+  output logic [63:0]         frame_bit_mask,
+  input  logic                frame_grant,
+  input  logic [63:0]         frame_read_data,
+
+  // OP LIST REQUEST
+  output logic                ops_req,
+  output logic                ops_write,
+  output logic [7:0]          ops_address,
+  output logic [31:0]         ops_write_data,
+  input  logic                ops_grant,
+  input  logic [31:0]         ops_read_data
+);
+
+  localparam int READY_THREADS = 6;
+
+  // REQUEST SYNCHRONIZER
+  // Its clear is tied off. The handshake behind it is held idle by the
+  // synchronous core reset, and clk_core logic takes no asynchronous clear
+  // apart from the port handshake outputs.
+  logic request_sync;
+
+  sync_2ff u_request_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(cross_request),
+    .q(request_sync)
+  );
+
+  // REQUEST COPY
+  logic [15:0] request_address;
+  logic        request_write;
+  logic [31:0] request_write_data;
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ACCESS,
+    BANK_REQUEST,
+    BANK_WAIT1,
+    BANK_WAIT2,
+    BANK_CAPTURE,
+    ACKNOWLEDGE
+  } state_t;
+
+  state_t state;
+
+  always_ff @(posedge clk) begin
+    if (state == IDLE && request_sync) begin
+      request_address <= cross_address;
+      request_write <= cross_write;
+      request_write_data <= cross_write_data;
+    end
+  end
+
+  // ADDRESS DECODE
+  logic       register_hit;
+  logic [3:0] register_index;
+  logic       ops_hit;
+  logic       bank_hit;
+  logic [2:0] bank_id;
+  logic       bank_half;
+
+  assign register_hit = request_address[15:4] == 12'h010 && request_address[3:0] <= 4'hB;
+  assign register_index = request_address[3:0];
+  assign ops_hit = request_address[15:8] == 8'h10;
+  assign bank_id = request_address[11:9];
+  assign bank_half = request_address[0];
+  assign bank_hit = request_address[15:12] == 4'h2 && bank_id <= 3'd4;
+
+  localparam logic [3:0] REG_CONTROL = 4'h0;
+  localparam logic [3:0] REG_THREAD_ENABLE = 4'h1;
+  localparam logic [3:0] REG_FRAME_DONE = 4'h2;
+  localparam logic [3:0] REG_IRQ_ENABLE = 4'h3;
+  localparam logic [3:0] REG_LOAD_CONTROL = 4'h4;
+  localparam logic [3:0] REG_LOAD_STATUS = 4'h5;
+  localparam logic [3:0] REG_PERF_READY_CYCLES = 4'h6;
+  localparam logic [3:0] REG_PERF_ISSUED = 4'h7;
+  localparam logic [3:0] REG_THREAD_ACTIVE = 4'h8;
+  localparam logic [3:0] REG_EVENT_BANK_CONFLICT = 4'h9;
+  localparam logic [3:0] REG_EVENT_WRITE_THROUGH = 4'hA;
+  localparam logic [3:0] REG_EVENT_WAKE = 4'hB;
+
+  // CONTROL INPUT REGISTERS
+  logic [THREADS-1:0] active;
+  logic               issued;
+  logic [THREADS-1:0] frame_end;
+  logic               bank_conflict;
+  logic               write_through;
+  logic               thread_wake;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      active <= '0;
+      issued <= 1'b0;
+      frame_end <= '0;
+      bank_conflict <= 1'b0;
+      write_through <= 1'b0;
+      thread_wake <= 1'b0;
+    end else begin
+      active <= thread_active;
+      issued <= issue;
+      frame_end <= eof;
+      bank_conflict <= event_bank_conflict;
+      write_through <= event_write_through;
+      thread_wake <= event_thread_wake;
+    end
+  end
+
+  // REGISTER WRITES
+  logic register_write;
+  logic counter_clear;
+  logic load_accept;
+
+  assign register_write = state == ACCESS && request_write && register_hit;
+  assign counter_clear = register_write && register_index == REG_CONTROL && request_write_data[0];
+  assign load_accept = register_write && register_index == REG_LOAD_CONTROL && !load_busy && !request_write_data[2];
+
+  logic [THREADS-1:0] frame_done;
+  logic [THREADS-1:0] irq_enable;
+  logic [THREADS-1:0] frame_done_clear;
+
+  assign frame_done_clear = (register_write && register_index == REG_FRAME_DONE) ? request_write_data[THREADS-1:0] : '0;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      thread_enable <= '0;
+      irq_enable <= '0;
+      frame_done <= '0;
+      irq_level <= 1'b0;
+      load_start <= 1'b0;
+      load_bank <= 2'd0;
+      load_first <= 8'd0;
+      load_count <= 8'd0;
+    end else begin
+      if (register_write && register_index == REG_THREAD_ENABLE) begin
+        thread_enable <= request_write_data[THREADS-1:0];
+      end
+      if (register_write && register_index == REG_IRQ_ENABLE) begin
+        irq_enable <= request_write_data[THREADS-1:0];
+      end
+
+      // An end of frame in the cycle of a clearing write stays set
+      frame_done <= (frame_done & ~frame_done_clear) | frame_end;
+      irq_level <= |(frame_done & irq_enable);
+
+      load_start <= load_accept;
+      if (load_accept) begin
+        load_bank <= request_write_data[1:0];
+        load_first <= request_write_data[15:8];
+        load_count <= request_write_data[23:16];
+      end
+    end
+  end
+
+  // COUNTERS
+  logic        ready_cycle;
+  logic [31:0] perf_ready_cycles;
+  logic [31:0] perf_issued;
+  logic [31:0] bank_conflict_count;
+  logic [31:0] write_through_count;
+  logic [31:0] wake_count;
+
+  assign ready_cycle = $countones(active) >= READY_THREADS;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n || counter_clear) begin
+      perf_ready_cycles <= 32'd0;
+      perf_issued <= 32'd0;
+      bank_conflict_count <= 32'd0;
+      write_through_count <= 32'd0;
+      wake_count <= 32'd0;
+    end else begin
+      if (ready_cycle) begin
+        perf_ready_cycles <= perf_ready_cycles + 32'd1;
+      end
+      if (ready_cycle && issued) begin
+        perf_issued <= perf_issued + 32'd1;
+      end
+      if (bank_conflict) begin
+        bank_conflict_count <= bank_conflict_count + 32'd1;
+      end
+      if (write_through) begin
+        write_through_count <= write_through_count + 32'd1;
+      end
+      if (thread_wake) begin
+        wake_count <= wake_count + 32'd1;
+      end
+    end
+  end
+
+  // REGISTER READS
+  logic [31:0] register_read_data;
+
+  always_comb begin
+    register_read_data = 32'd0;
+    case (register_index)
+      REG_THREAD_ENABLE: register_read_data = 32'(thread_enable);
+      REG_FRAME_DONE: register_read_data = 32'(frame_done);
+      REG_IRQ_ENABLE: register_read_data = 32'(irq_enable);
+      REG_LOAD_CONTROL: register_read_data = {8'd0, load_count, load_first, 6'd0, load_bank};
+      REG_LOAD_STATUS: register_read_data = {15'd0, load_remaining, 7'd0, load_busy};
+      REG_PERF_READY_CYCLES: register_read_data = perf_ready_cycles;
+      REG_PERF_ISSUED: register_read_data = perf_issued;
+      REG_THREAD_ACTIVE: register_read_data = 32'(active);
+      REG_EVENT_BANK_CONFLICT: register_read_data = bank_conflict_count;
+      REG_EVENT_WRITE_THROUGH: register_read_data = write_through_count;
+      REG_EVENT_WAKE: register_read_data = wake_count;
+      default: register_read_data = 32'd0;
+    endcase
+  end
+
+  logic [63:0] bank_word;
+  logic [31:0] bank_read_data;
+
+  always_comb begin
+    case (bank_id)
+      3'd0: bank_word = coef0_read_data;
+      3'd1: bank_word = coef1_read_data;
+      3'd2: bank_word = state0_read_data;
+      3'd3: bank_word = state1_read_data;
+      default: bank_word = frame_read_data;
+    endcase
+  end
+
+  assign bank_read_data = ops_hit ? ops_read_data : (bank_half ? bank_word[63:32] : bank_word[31:0]);
+
+  // HANDSHAKE
+  // A request that falls before its access completes was dropped by a cfg
+  // reset, so the access ends without an acknowledge.
+  logic [4:0] bank_req;
+  logic       bank_granted;
+  logic       dropped;
+  logic       finish;
+  logic       request_kept;
+
+  assign bank_granted = |(bank_req & {frame_grant, state1_grant, state0_grant, coef1_grant, coef0_grant}) || (ops_req && ops_grant);
+  assign finish = (state == ACCESS && !ops_hit && !(bank_hit && !request_write))
+               || (state == BANK_REQUEST && bank_granted && request_write)
+               || state == BANK_CAPTURE;
+  assign request_kept = request_sync && !dropped;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      state <= IDLE;
+      bank_req <= 5'd0;
+      ops_req <= 1'b0;
+    end else begin
+      if (state == ACCESS && !finish) begin
+        ops_req <= ops_hit;
+        bank_req <= ops_hit ? 5'd0 : 5'(1 << bank_id);
+      end
+      if (bank_granted) begin
+        bank_req <= 5'd0;
+        ops_req <= 1'b0;
+      end
+
+      if (finish) begin
+        if (request_kept) begin
+          state <= ACKNOWLEDGE;
+        end else begin
+          state <= IDLE;
+        end
+      end else begin
+        case (state)
+          IDLE: begin
+            if (request_sync) begin
+              state <= ACCESS;
+            end
+          end
+          ACCESS: begin
+            state <= BANK_REQUEST;
+          end
+          BANK_REQUEST: begin
+            if (bank_granted) begin
+              state <= BANK_WAIT1;
+            end
+          end
+          BANK_WAIT1: begin
+            state <= BANK_WAIT2;
+          end
+          BANK_WAIT2: begin
+            state <= BANK_CAPTURE;
+          end
+          default: begin
+            if (!request_sync) begin
+              state <= IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      cross_acknowledge <= 1'b0;
+      dropped <= 1'b0;
+    end else begin
+      if (finish) begin
+        cross_acknowledge <= request_kept;
+      end else if (!request_sync) begin
+        cross_acknowledge <= 1'b0;
+      end
+      if (state == IDLE || finish) begin
+        dropped <= 1'b0;
+      end else if (!request_sync) begin
+        dropped <= 1'b1;
+      end
+    end
+  end
+
+  // The read data register is loaded only when an access completes and is
+  // held for the cfg side, so it takes no reset.
+  always_ff @(posedge clk) begin
+    if (state == ACCESS && finish) begin
+      cross_read_data <= request_write ? 32'd0 : register_read_data;
+    end else if (state == BANK_REQUEST && finish) begin
+      cross_read_data <= 32'd0;
+    end else if (state == BANK_CAPTURE) begin
+      cross_read_data <= bank_read_data;
+    end
+  end
+
+  // BANK PORTS
+  assign coef0_req = bank_req[0];
+  assign coef1_req = bank_req[1];
+  assign state0_req = bank_req[2];
+  assign state1_req = bank_req[3];
+  assign frame_req = bank_req[4];
+
+  assign coef0_address = request_address[8:1];
+  assign coef1_address = request_address[8:1];
+  assign state0_address = request_address[8:1];
+  assign state1_address = request_address[8:1];
+  assign frame_address = request_address[8:1];
+
+  assign coef0_write = 1'b0;
+  assign coef1_write = 1'b0;
+  assign state0_write = 1'b0;
+  assign state1_write = 1'b0;
+  assign frame_write = 1'b0;
+
+  assign coef0_write_data = '0;
+  assign coef1_write_data = '0;
+  assign state0_write_data = '0;
+  assign state1_write_data = '0;
+  assign frame_write_data = '0;
+
+  assign coef0_bit_mask = '0;
+  assign coef1_bit_mask = '0;
+  assign state0_bit_mask = '0;
+  assign state1_bit_mask = '0;
+  assign frame_bit_mask = '0;
+
+  assign ops_address = request_address[7:0];
+  assign ops_write = request_write;
+  assign ops_write_data = request_write_data;
+
+  // ASSERTIONS
+  // Written without implication operators so that every simulator of the
+  // flow can read them.
+  bank_request_held: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !$past(core_reset_n && (bank_req != 5'd0 || ops_req) && !bank_granted)
+      || ($stable(bank_req) && $stable(ops_req) && $stable(request_address)));
+  acknowledge_held: assert property (@(posedge clk) disable iff (!core_reset_n)
+    !$past(core_reset_n && cross_acknowledge && request_sync) || cross_acknowledge);
+
+endmodule
