@@ -25,24 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.30, "target_ns": 7.30},
-    {"port": "clk_cfg", "period_ns": 40.69, "target_ns": 40.69}
+    {
+      "port": "clk_core",
+      "period_ns": 7.3,
+      "target_ns": 7.3
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 40.69,
+      "target_ns": 40.69
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_cfg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "galium_vdsp_tb",
-    "files": ["tb/galium_vdsp_tb.sv"],
+    "files": [
+      "tb/galium_vdsp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +case=random1",
+      "+test=random +case=random2",
+      "+test=backpressure",
+      "+test=discard",
+      "+test=load",
+      "+test=regport",
+      "+test=conflict",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=saturate"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/galium_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/galium_vdsp_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/galium_vdsp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
