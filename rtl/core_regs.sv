@@ -307,8 +307,9 @@ module core_regs #(
   logic       request_kept;
 
   assign bank_granted = |(bank_req & {frame_grant, state1_grant, state0_grant, coef1_grant, coef0_grant}) || (ops_req && ops_grant);
+  // Op-list writes also run through the capture states, so that no finish
+  // depends on a grant of the same cycle, which comes late from SEL.
   assign finish = (state == ACCESS && !ops_hit && !(bank_hit && !request_write))
-               || (state == BANK_REQUEST && bank_granted && request_write)
                || state == BANK_CAPTURE;
   assign request_kept = request_sync && !dropped;
 
@@ -387,10 +388,8 @@ module core_regs #(
   always_ff @(posedge clk) begin
     if (state == ACCESS && finish) begin
       cross_read_data <= request_write ? 32'd0 : register_read_data;
-    end else if (state == BANK_REQUEST && finish) begin
-      cross_read_data <= 32'd0;
     end else if (state == BANK_CAPTURE) begin
-      cross_read_data <= bank_read_data;
+      cross_read_data <= request_write ? 32'd0 : bank_read_data;
     end
   end
 

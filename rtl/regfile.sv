@@ -77,42 +77,48 @@ module regfile #(
 
     assign next_row = {read_thread, read_reg[port]};
 
+    // The window never reaches sample 7, so port 1 has no lane 3 slice.
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-      logic [ROWS-1:0] select;
-      logic [SLICE_BITS-1:0] array_data;
-      logic [SLICE_BITS-1:0] slice_data;
+      if (port != 1 || slice != SLICES - 1) begin : g_built
+        logic [ROWS-1:0] select;
+        logic [SLICE_BITS-1:0] array_data;
+        logic [SLICE_BITS-1:0] slice_data;
 
-      clock_gate u_select_gate (
-        .clk(clk),
-        .enable(read_enable[port]),
-        .test_enable(test_enable),
-        .gated_clk(select_clk[slice])
-      );
+        clock_gate u_select_gate (
+          .clk(clk),
+          .enable(read_enable[port]),
+          .test_enable(test_enable),
+          .gated_clk(select_clk[slice])
+        );
 
-      always_ff @(posedge select_clk[slice]) begin
-        select <= ROWS'(1) << next_row;
-      end
-
-      // AND-OR selection
-      always_comb begin
-        array_data = '0;
-        for (int row = 0; row < ROWS; row++) begin
-          array_data = array_data | ({SLICE_BITS{select[row]}} & row_data[row][slice*SLICE_BITS +: SLICE_BITS]);
+        always_ff @(posedge select_clk[slice]) begin
+          select <= ROWS'(1) << next_row;
         end
-      end
 
-      // Write-through
-      always_comb begin
-        if (read_hit[port][0]) begin
-          slice_data = write_data[0][slice*SLICE_BITS +: SLICE_BITS];
-        end else if (read_hit[port][1]) begin
-          slice_data = write_data[1][slice*SLICE_BITS +: SLICE_BITS];
-        end else begin
-          slice_data = array_data;
+        // AND-OR selection
+        always_comb begin
+          array_data = '0;
+          for (int row = 0; row < ROWS; row++) begin
+            array_data = array_data | ({SLICE_BITS{select[row]}} & row_data[row][slice*SLICE_BITS +: SLICE_BITS]);
+          end
         end
-      end
 
-      assign read_data[port][slice*SLICE_BITS +: SLICE_BITS] = slice_data;
+        // Write-through
+        always_comb begin
+          if (read_hit[port][0]) begin
+            slice_data = write_data[0][slice*SLICE_BITS +: SLICE_BITS];
+          end else if (read_hit[port][1]) begin
+            slice_data = write_data[1][slice*SLICE_BITS +: SLICE_BITS];
+          end else begin
+            slice_data = array_data;
+          end
+        end
+
+        assign read_data[port][slice*SLICE_BITS +: SLICE_BITS] = slice_data;
+      end else begin : g_unused
+        assign read_data[port][slice*SLICE_BITS +: SLICE_BITS] = '0;
+        assign select_clk[slice] = 1'b0;
+      end
     end
 
     always_ff @(posedge select_clk[0]) begin
