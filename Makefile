@@ -1,0 +1,117 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+
+WORK = $(CURDIR)/build/flow
+STAMPS = $(WORK)/stamps
+RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp/base
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+
+# STAGE INPUTS
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/galium_vdsp_func.sdc
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tsv \
+  flow/tracks.tcl flow/route_layers.tcl flow/scan_replace.tcl flow/pdn.tcl
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl
+CTS_INPUTS = flow/config.mk flow/post_cts.tcl constraints/galium_vdsp_func.sdc
+ROUTE_INPUTS = flow/config.mk flow/global_route.tcl
+FINAL_INPUTS = flow/config.mk
+
+.PHONY: all synth floorplan place cts route final pins ci-flow check-floorplan early clean-flow FORCE
+all: final
+
+FORCE:
+
+# A stage's .out stamp holds the hash of its results and keeps its date while
+# they are unchanged, and each .in stamp hashes a stage's own files with the
+# .out stamp before it. Make therefore redoes a stage only when the content of
+# its inputs changes. The .done marker records that the stage has run.
+define content_stamp
+	@mkdir -p $(STAMPS)
+	@cat $(2) | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(STAMPS)/%.in: FORCE
+	$(call content_stamp,$@,$(filter-out FORCE %.done,$^) $(patsubst %.done,%.out,$(filter %.done,$^)))
+
+$(STAMPS)/synth.in: $(SYNTH_INPUTS)
+$(STAMPS)/floorplan.in: $(FLOORPLAN_INPUTS) $(STAMPS)/synth.done
+$(STAMPS)/place.in: $(PLACE_INPUTS) $(STAMPS)/floorplan.done
+$(STAMPS)/cts.in: $(CTS_INPUTS) $(STAMPS)/place.done
+$(STAMPS)/route.in: $(ROUTE_INPUTS) $(STAMPS)/cts.done
+$(STAMPS)/final.in: $(FINAL_INPUTS) $(STAMPS)/route.done
+
+# STAGES
+$(STAMPS)/synth.done: $(STAMPS)/synth.in
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call content_stamp,$(STAMPS)/synth.out,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc)
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.in
+	$(ORFS) do-floorplan
+	$(call content_stamp,$(STAMPS)/floorplan.out,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc)
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.in
+	$(ORFS) do-place
+	$(call content_stamp,$(STAMPS)/place.out,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc)
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.in
+	$(ORFS) do-cts
+	$(call content_stamp,$(STAMPS)/cts.out,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc)
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.in
+	$(ORFS) do-route
+	$(call content_stamp,$(STAMPS)/route.out,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc)
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.in
+	$(ORFS) do-finish
+	$(call content_stamp,$(STAMPS)/final.out,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds)
+	touch $@
+
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
+
+pins: flow/pins.tsv
+
+flow/pins.tsv: flow/interfaces.tsv flow/pin_order.tcl
+	tclsh flow/pin_order.tcl
+
+# CHECKS
+check-floorplan: place
+	GALIUM_ROOT=$(CURDIR) GALIUM_RESULTS=$(RESULTS) openroad -no_init -no_splash -exit \
+	  -threads $(NUM_CORES) scripts/check_floorplan.tcl
+
+ci-flow: check-floorplan
+
+early: place
+	signoff run signoff/galium_vdsp.toml --early $(RESULTS)/3_place.odb --out build/flow/early
+
+clean-flow:
+	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)
+
+# CONTINUOUS INTEGRATION
+SIGNOFF_OUT = build/signoff
+CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+
+.PHONY: ci function model-test cases-check
+ci: model-test cases-check function ci-flow early
+
+function:
+	signoff run signoff/galium_vdsp.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+
+model-test:
+	$(PYTHON_EXE) model/test_model.py
+
+# The committed cases must be what the generator writes now.
+cases-check:
+	rm -rf build/cases
+	$(PYTHON_EXE) model/make_cases.py --out build/cases
+	diff -r -x README.rst build/cases tests/cases

@@ -1,0 +1,68 @@
+export DESIGN_NAME = galium_vdsp
+export DESIGN_NICKNAME = galium_vdsp
+export PLATFORM = ihp-sg13g2
+
+export GALIUM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export GALIUM_FLOW = $(GALIUM_ROOT)/flow
+
+# SOURCES
+export VERILOG_FILES ?= $(sort $(wildcard $(GALIUM_ROOT)/rtl/*.sv))
+export SDC_FILE = $(GALIUM_ROOT)/constraints/galium_vdsp_func.sdc
+export GALIUM_SDC = $(SDC_FILE)
+
+# MACROS
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MASTERS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CORNERS
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export CORNERS = slow fast
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7300
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(GALIUM_FLOW)/floorplan_size.tcl
+export POST_FLOORPLAN_TCL = $(GALIUM_FLOW)/floorplan.tcl
+export GALIUM_PINS = $(GALIUM_FLOW)/pins.tsv
+export MAKE_TRACKS = $(GALIUM_FLOW)/tracks.tcl
+export FASTROUTE_TCL = $(GALIUM_FLOW)/route_layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# SCAN AND POWER GRID
+export PRE_PDN_TCL = $(GALIUM_FLOW)/scan_replace.tcl
+export PDN_TCL = $(GALIUM_FLOW)/pdn.tcl
+
+# PLACEMENT
+# At 0.60 the bank arbiters, scheduler and register-port logic spread over the
+# corridors and their one-cycle grant paths missed by 0.5 ns. 0.70 packs them.
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(GALIUM_FLOW)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(GALIUM_FLOW)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(GALIUM_FLOW)/global_connect.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(GALIUM_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# ROUTING AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(GALIUM_FLOW)/global_route.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,0 +1,2 @@
+# Cells that placement repair added have no supply connections yet.
+global_connect
