@@ -453,6 +453,18 @@ Both resets may be asserted at any time, without a clock edge. Release is
 synchronized inside the block. Reset values after both resets are the ones in
 the register map.
 
+Release takes a fixed number of edges, counted from the first rising edge of
+the domain's clock after its reset pin rises. The ``clk_cfg`` side samples
+``cfg_req`` first at the third ``clk_cfg`` edge, so a request to ``ID`` or
+``STATUS`` that is high before then is acknowledged at the fourth edge and not
+earlier. ``s_axis_tready`` rises at the fourth ``clk_core`` edge, so the first
+beat is taken at the fifth, and ``ld_ready`` rises no earlier. With
+``test_mode`` high the synchronizers and the registered core reset are
+bypassed, so ``cfg_req`` is sampled from the first ``clk_cfg`` edge, with the
+acknowledge at the second, and ``s_axis_tready`` rises at the first
+``clk_core`` edge. A release inside the setup window of an edge may count from
+the next edge.
+
 A core reset alone keeps the contents of all six memories (coefficients, delay
 lines, frame buffer and op list). From the assertion of ``rst_core_n``
 ``s_axis_tready``, ``m_axis_tvalid`` and ``ld_ready`` are low, and they stay
@@ -493,9 +505,17 @@ Where requests meet
      - The read returns the new value.
    * - Pipeline access and port access to one memory in one cycle
      - The pipeline's access was booked when its operation issued and goes
-       first. A port takes the next free slot, and a port that has waited
-       eight cycles has the next slot reserved, so it waits at most about nine
-       cycles. No memory ever receives two accesses in one cycle.
+       first. A port takes the next slot that the pipeline has not booked.
+       Once a port has waited eight cycles, no new slot of that memory is
+       booked until the port has been served. Stores booked before then take
+       at most two more slots, so a port waits at most ten cycles, and one
+       more for each other port of the memory that reserved in the same
+       cycle. The frame buffer has three ports (both streams and the register
+       port), the op list two (thread wake-ups and the register port) and
+       every other memory two (load port and register port). A busy load
+       with ``ld_valid`` held high therefore takes a beat at least every
+       eleven ``clk_core`` cycles while no register access reads its bank.
+       No memory ever receives two accesses in one cycle.
    * - Register access during a core reset
      - Acknowledged after the core has left reset. ``clk_cfg`` registers
        (0x0000, 0x0001) answer at once.

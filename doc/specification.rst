@@ -385,5 +385,110 @@ word of the delay line into the ring.
    18  ST   v2 to output
    19  EOF
 
-The program is 20 words and 147 issues a band, 1,176 issues for the eight
-bands.
+The program is 20 words and 147 issues a band: 4 copies, 4 pointer set-ups,
+2 loads, 128 MACs, 4 writebacks, 4 stores and the EOF. A frame set of eight
+bands is 1,176 issues.
+
+The last parallel load of each group fetches a word that no MAC uses (in group
+3 the word at ``HP``), which costs nothing because it rides on a MAC.
+
+Throughput
+~~~~~~~~~~
+
+The model's schedule gives 1,167 to 1,170 cycles from the last frame's TLAST
+to the last output beat of a frame set, against the limit of 1,400, and an
+issue rate of 0.9998 in cycles with six or more threads active, against 0.8.
+It counts the wake-up after the TLAST word is written, the first fetch, one
+issue a cycle with five cycles between two issues of a thread, the memory
+slots of the pipeline and the streams, pipeline drain to WB and the four beats
+of the last output frame. Load-port and register traffic are left out.
+
+The figure holds for paced frame sets, where a set starts after the previous
+set has left. A set sent right behind a busy one waits for it, and the model
+then gives about 2,300 cycles for that set. The testbench therefore paces its
+sets, and the sustained run measures the same two figures on the RTL
+(``workload`` run, recorded in the README).
+
+Timing budget
+-------------
+
+The clock period is 7.30 ns at the slow corner (1.08 V, 125 C) with 220 ps of
+setup uncertainty and 5% derating on cells and nets. The paths that set the
+pipeline are these.
+
+* SRAM read: the 256 x 64 macro needs 5.15 to 5.3 ns from clock to data at the
+  slow corner. The read data goes straight into capture registers at the
+  macro's pins, which leaves about 1.3 ns for wire and setup. Every use of the
+  data (alignment, loads, port reads) comes a cycle later from the capture
+  register.
+* SRAM inputs: address, data, mask and enables have negative setup at the
+  macro, so the decode logic in DEC may drive them through muxes. The plan's
+  idea of clocking the macros up to 1 ns early does not hold in layout,
+  because the enables and addresses arrive 5.3 to 7.2 ns after the edge.
+* Register-file read: registered one-hot selects, a 32:1 AND-OR selection and
+  the write-through mux fit in one cycle with over 4 ns to spare at synthesis.
+  The write data of both ports comes straight from registers.
+* SEL: the check of each thread's registered slot needs against the booking
+  table and the round-robin pick end in the registered selection. A port's
+  grant follows SEL in the same cycle and goes only into a few registers.
+* Accumulate: the 40-bit add of the product to the thread's accumulator entry
+  is the longest datapath stage.
+
+The port budgets of the interface specification leave 4.18 ns for the input
+streams and ``m_axis_tready``, 4.4 ns for the stream outputs and 3.43 ns for
+the load port inside the block. Every port input therefore goes straight into
+a register and every output comes straight from one.
+
+Verification
+------------
+
+The reference model (``model/galium_model.py``) executes the operations bit
+exactly and schedules the issue slots cycle by cycle. Its case generator
+writes the test cases in ``tests/cases``, and the self-checking testbench
+(``tb/galium_vdsp_tb.sv``) uses their expected outputs and memory contents as
+its scoreboard. The testbench has twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Content
+   * - ``workload``
+     - Filter program on eight bands, three paced frame sets. Prints the issue
+       rate from the counters, the frame-set cycle count and the hit count of
+       each cover property, and fails if a cover is not hit
+   * - ``random`` (two cases)
+     - Random programs of every operation and field value against the model
+   * - ``backpressure``
+     - ``m_axis_tready`` held low across the first four frames of every band,
+       then random
+   * - ``discard``
+     - Disabled bands, bands 8 to 15 and frames with TLAST on the wrong beat
+   * - ``load``
+     - Load port during thread activity, a core reset in the cycle of a load
+       write, read-back of every bank region
+   * - ``regport``
+     - Early request with late fields, op-list rewrite of an idle and of a
+       running thread, write-one-to-clear and the interrupt
+   * - ``conflict``
+     - Store and load of one memory two issues apart on the frame buffer and a
+       state bank, stream writes delayed by frame-buffer traffic, wake-ups that
+       meet a busy op list, and the load port and an op-list read starved
+       until they reserve their memory
+   * - ``reset_core``, ``reset_cfg``, ``reset_both``
+     - Each reset alone in mid-traffic at its minimum length, swept over every
+       cycle of a register transfer, both together from a random state, an
+       access on each port in the first cycle after release, checked at the
+       exact edge, and the reset bypass with ``test_mode`` high
+   * - ``saturate``
+     - Rounding ties of both parities and signs, saturation in both
+       directions, shifts 0 and 31
+
+The RTL asserts the port protocols, the slot arbitration (no memory receives
+two accesses in one slot), the issue spacing of each thread and the write
+ports of the register file. Cover properties count bank conflicts
+(``bank_conflict``), write-through (``write_through``) and thread wake-ups
+(``thread_wake``). The three event counters of the register map count the
+same events, so the workload run can print each cover's hits through the
+register port.

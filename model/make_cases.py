@@ -387,6 +387,71 @@ def conflict_case(generator):
     return case
 
 
+STARVE_ROUNDS = 16
+STARVE_LEAD_FRAMES = 3
+STARVE_LOAD_THREAD = THREADS - 1
+
+
+def starve_programs(generator):
+    # Single-issue operations only, so every issue fetches from the op list
+    op_list = [0] * model.OP_LIST_WORDS
+    for thread in range(THREADS):
+        registers = [0, 1, 2, 3]
+        generator.shuffle(registers)
+        program = [model.ld(register, 1) for register in registers]
+        hammer = thread & 1 and thread != STARVE_LOAD_THREAD
+        spare = thread == STARVE_LOAD_THREAD
+        while len(program) < OP_WORDS - 5:
+            rs = generator.randrange(4)
+            pld = generator.randrange(4)
+            if hammer:
+                # both slots of state bank 1 on nearly every issue
+                if generator.random() < 0.85:
+                    program.append(model.st(rs, 1, pl=1, pld=pld))
+                else:
+                    program.append(model.ld(pld, 0))
+                continue
+            # the thread whose state region the load port writes leaves its state bank alone
+            pl = 0 if spare else generator.randrange(2)
+            program.append(generator.choice([
+                model.mac(1, pl, generator.randrange(2), generator.randrange(4), generator.randrange(2)),
+                model.wb(pld, generator.randrange(32), generator.randrange(2), pl, generator.randrange(4)),
+                model.setp(generator.randrange(256), generator.randrange(16), generator.randrange(64)),
+                model.ld(pld, 2 if spare else generator.choice([0, 2])),
+                model.st(rs, 3 if spare else generator.choice([1, 3]), pl, pld),
+            ]))
+        generator.shuffle(registers)
+        program += [model.st(register, 0, pl=int(hammer), pld=register) for register in registers]
+        program.append(model.eof())
+        assert len(program) == OP_WORDS
+        for index, word in enumerate(program):
+            op_list[thread * OP_WORDS + index] = word
+    return op_list
+
+
+def starve_case(generator):
+    op_list = starve_programs(generator)
+    coef_banks = random_banks(generator)
+    state_banks = random_banks(generator)
+    hammers = [band for band in range(1, THREADS, 2) if band != STARVE_LOAD_THREAD]
+    records = []
+    for _ in range(STARVE_LEAD_FRAMES):
+        records += [frame_record(generator, band) for band in hammers]
+    for _ in range(STARVE_ROUNDS):
+        records += [frame_record(generator, band) for band in range(THREADS)]
+    case, _ = run_case(op_list, coef_banks, state_banks, 0xFF, records)
+    region = slice((STARVE_LOAD_THREAD >> 1) * REGION_WORDS, (STARVE_LOAD_THREAD >> 1) * REGION_WORDS + REGION_WORDS)
+    assert case["machine"].state[1][region] == state_banks[1][region]
+    case["notes"] = []
+    names = ", ".join(map(str, hammers[:-1])) + f" and {hammers[-1]}"
+    case["description"] = (f"programs of {OP_WORDS} single-issue operations, so that every issue reads the op "
+                           f"list. Threads {names} store to state bank 1 with a parallel load on nearly every "
+                           f"issue, and thread {STARVE_LOAD_THREAD} leaves its state bank alone for the load port. "
+                           f"The bench sends {STARVE_LEAD_FRAMES} frames of threads {names} first, then "
+                           f"{STARVE_ROUNDS} rounds of one frame a band")
+    return case
+
+
 SATURATE_CLASSES = ["tie_even_pos", "tie_odd_pos", "tie_even_neg", "tie_odd_neg", "sat_pos", "sat_neg"]
 
 
@@ -514,6 +579,7 @@ CASES = {
     "partial": (4001, partial_case),
     "conflict": (5001, conflict_case),
     "saturate": (6001, saturate_case),
+    "starve": (7001, starve_case),
 }
 
 

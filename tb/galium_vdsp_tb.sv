@@ -41,6 +41,8 @@ module galium_vdsp_tb;
   localparam int WAKE_BOUND = 64;        // clk_core cycles from TLAST acceptance to wake-up, paced sets only
   localparam int ISSUE_SPACING = 5;
   localparam int LOAD_SETTLE = 32;       // a load beat this many cycles old has been written
+  localparam int PORT_WAIT_LIMIT = 8;    // cycles a port waits before it reserves the memory
+  localparam int PORT_WAIT_BOUND = 10;   // longest wait of a port that reserves alone
 
   // PORTS
   logic clk_core;
@@ -348,6 +350,64 @@ module galium_vdsp_tb;
     rst_cfg_n = 1'b1;
   endtask
 
+  // Release edges, counted from the first rising edge after the reset pin rises
+  localparam int CFG_SAMPLE_EDGE = 3;          // first clk_cfg edge that samples cfg_req
+  localparam int CORE_READY_EDGE = 4;          // clk_core edge at which s_axis_tready rises
+  localparam int BYPASS_CFG_SAMPLE_EDGE = 1;   // the same with test_mode high
+  localparam int BYPASS_CORE_READY_EDGE = 1;
+
+  // Called just after rst_core_n rose, with the input FIFO emptied by the reset
+  task automatic core_release_edges(input int ready_edge, input string what);
+    for (int edge_count = 1; edge_count <= ready_edge; edge_count++) begin
+      @(posedge clk_core);
+      #(drive_ns / 2.0);
+      if (s_axis_tready !== (edge_count == ready_edge))
+        fail($sformatf("%s: s_axis_tready is %0d after clk_core edge %0d of the release, expected to rise at edge %0d",
+                       what, s_axis_tready, edge_count, ready_edge));
+      if (ld_ready !== 1'b0 || m_axis_tvalid !== 1'b0)
+        fail($sformatf("%s: ld_ready or m_axis_tvalid high after clk_core edge %0d of the release", what, edge_count));
+    end
+  endtask
+
+  // A read of ID is acknowledged, cut by a cfg reset, and raised again during the reset. The
+  // new request must be answered exactly one edge after the edge that first samples it.
+  task automatic cfg_release_edges(input int sample_edge, input string what);
+    int waited = 0;
+    while (cfg_lock) @(posedge clk_cfg);
+    cfg_lock = 1'b1;
+    @(posedge clk_cfg);
+    #0.5;
+    cfg_req = 1'b1;
+    cfg_we = 1'b0;
+    cfg_addr = REG_ID;
+    do begin
+      @(posedge clk_cfg);
+      if (++waited > 20) fail($sformatf("%s: ID read not acknowledged before the cfg reset", what));
+    end while (!cfg_ack);
+    #(CFG_PERIOD_NS * 0.3);
+    rst_cfg_n = 1'b0;
+    #0.1;
+    if (cfg_ack !== 1'b0 || cfg_rdata !== '0) fail($sformatf("%s: cfg_ack or cfg_rdata not cleared at once by rst_cfg_n", what));
+    cfg_req = 1'b0;
+    #(CFG_PERIOD_NS);
+    cfg_req = 1'b1;
+    #(CFG_PERIOD_NS * CFG_RESET_CYCLES - CFG_PERIOD_NS - 0.1);
+    rst_cfg_n = 1'b1;
+    for (int edge_count = 1; edge_count <= sample_edge + 1; edge_count++) begin
+      @(posedge clk_cfg);
+      #1.0;
+      if (cfg_ack !== (edge_count == sample_edge + 1))
+        fail($sformatf("%s: cfg_ack is %0d after clk_cfg edge %0d of the release, expected to rise at edge %0d",
+                       what, cfg_ack, edge_count, sample_edge + 1));
+    end
+    if (cfg_rdata !== ID_BASE + 32'(threads)) fail($sformatf("%s: ID reads 0x%08h after the cfg reset", what, cfg_rdata));
+    @(posedge clk_cfg);
+    #0.5;
+    cfg_req = 1'b0;
+    do @(posedge clk_cfg); while (cfg_ack);
+    cfg_lock = 1'b0;
+  endtask
+
   task automatic wait_core_out_of_reset();
     logic [31:0] status;
     int polls = 0;
@@ -604,6 +664,15 @@ module galium_vdsp_tb;
     end
     // a spurious frame would show in the next few cycles
     repeat (40) @(posedge clk_core);
+  endtask
+
+  task automatic wait_received(input int frames, input string what, input int unsigned limit);
+    int unsigned start = cycle;
+    while (outputs_received < frames) begin
+      @(posedge clk_core);
+      if (cycle - start > limit)
+        fail($sformatf("%s: %0d of %0d output frames after %0d cycles", what, outputs_received, frames, limit));
+    end
   endtask
 
   // ACTIVE-CYCLE BOUNDS
@@ -957,30 +1026,36 @@ module galium_vdsp_tb;
     run_case("saturate");
   endtask
 
-  // m_axis_tready held low while the frames of one band go in back to back. With five
-  // or more frames the band's slots and output halves fill and the stream must stop.
+  // m_axis_tready held low while the first four frames of every band go in, one band after
+  // the other in each round. Each band then has both output halves waiting to be sent and
+  // two more frames in its input slots, so a thread that started a frame on an unsent half
+  // would overwrite output that is still queued behind the other bands. A fifth frame of a
+  // band must stop the stream.
   task automatic test_backpressure();
     string name;
-    int band = 0;
-    int frames [16];
+    int band_records [16][$];
     int order [$];
+    int rounds = 4;
     int held_low = 0;
     int stall_run = 0;
+    int most = 0;
     bit stalled = 1'b0;
     if (!$value$plusargs("case=%s", name)) name = "random1";
     case_open(name);
     case_setup();
     case_expect();
-    for (int index = 0; index < 16; index++) frames[index] = 0;
     for (int record = 0; record < case_records; record++)
-      if (record_produces(record)) frames[record_band(record)]++;
-    for (int index = 0; index < 16; index++)
-      if (frames[index] > frames[band]) band = index;
-    if (frames[band] < 3) fail($sformatf("case %s has no band with three frames", name));
+      if (record_produces(record)) band_records[record_band(record)].push_back(record);
+    for (int band = 0; band < threads; band++) begin
+      if (band_records[band].size() < rounds)
+        fail($sformatf("case %s has %0d frames of band %0d, the test needs %0d", name, band_records[band].size(),
+                       band, rounds));
+      if (band_records[band].size() > most) most = band_records[band].size();
+    end
+    for (int round = 0; round < rounds; round++)
+      for (int band = 0; band < threads; band++) order.push_back(band_records[band][round]);
     for (int record = 0; record < case_records; record++)
-      if (record_band(record) == band && record_produces(record)) order.push_back(record);
-    for (int record = 0; record < case_records; record++)
-      if (!(record_band(record) == band && record_produces(record))) order.push_back(record);
+      if (!(record inside {order})) order.push_back(record);
     sink_mode = 2;
     source_gap_permille = 0;
     foreach (order[position]) queue_record(order[position]);
@@ -996,12 +1071,12 @@ module galium_vdsp_tb;
         stall_run = 0;
       end
     end
-    if (!stalled) fail($sformatf("s_axis_tready never fell with %0d frames of band %0d and m_axis_tready low", frames[band], band));
-    if (frames[band] >= 5 && stall_run < 2000)
-      fail($sformatf("input stream did not stop with band %0d stalled by m_axis", band));
+    if (most > rounds && stall_run < 2000)
+      fail($sformatf("input stream did not stop with a fifth frame of a band and m_axis_tready low"));
+    if (most <= rounds && stalled) fail("input stream stopped with four frames a band");
     if (pending_outputs() != case_outputs) fail("an output frame was taken while m_axis_tready was low");
-    $display("band %0d: %0d frames sent first, s_axis stalled %s, m_axis_tready released at cycle %0d", band,
-             frames[band], stall_run >= 2000 ? "until released" : "for a while", cycle);
+    $display("%0d frames a band sent first, s_axis stalled %s, m_axis_tready released at cycle %0d", rounds,
+             stall_run >= 2000 ? "until released" : "never", cycle);
     sink_mode = 1;
     sink_ready_permille = 500;
     wait_outputs("backpressure", 60000);
@@ -1362,6 +1437,114 @@ module galium_vdsp_tb;
     reg_read(REG_EVENT_WAKE, wakes);
     $display("COVER thread_wake %0d", wakes);
     if (wakes != 3 + hammer_threads) fail($sformatf("EVENT_WAKE counts %0d, expected %0d", wakes, 3 + hammer_threads));
+
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_out_of_reset();
+    test_starve();
+  endtask
+
+  // Port accesses behind single-issue programs. The odd threads other than the last book both
+  // slots of state bank 1 on nearly every issue while the load port writes the last thread's
+  // region of that bank. Then, in each round, six threads fetch from the op list on every issue
+  // while the frames of the other two bands complete back to back, so the second wake-up meets
+  // a pending wake fetch. The host's op-list read is swept against the first wake-up so that
+  // both requests wait for a slot together.
+  task automatic test_starve();
+    int band_records [16][$];
+    int load_thread;
+    int lead;
+    int rounds;
+    int first;
+    int count;
+    int frames;
+    int unsigned idle_worst = 0;
+    int unsigned busy_worst = 0;
+    int unsigned longest_gap = 0;
+    // slot wait of the register port on the op list in clk_cfg cycles, and one for the synchronizer phase
+    int slot_cfg_cycles = int'($ceil(real'(PORT_WAIT_BOUND + 1) * core_period_ns / CFG_PERIOD_NS)) + 1;
+    load_thread = threads - 1;
+    case_open("starve");
+    case_setup();
+    case_expect();
+    for (int record = 0; record < case_records; record++)
+      band_records[record_band(record)].push_back(record);
+    rounds = band_records[load_thread].size();
+    lead = band_records[1].size() - rounds;
+    sink_mode = 0;
+    source_gap_permille = 0;
+
+    // host op-list reads with the op list idle
+    for (int read = 0; read < 8; read++) begin
+      int address = $urandom_range(threads * op_region - 1);
+      reg_expect(REG_OP_LIST + 16'(address), op_shadow[address], "op list word, op list idle");
+      if (cfg_transfer_cycles > idle_worst) idle_worst = cfg_transfer_cycles;
+    end
+
+    // load port behind the odd threads
+    first = bank_region * (load_thread / 2);
+    count = bank_region / 2;
+    for (int word = 0; word < 256; word++) load_words[word] = {$urandom, $urandom};
+    frames = outputs_received;
+    for (int frame = 0; frame < lead; frame++)
+      for (int band = 1; band < load_thread; band += 2) begin
+        queue_record(band_records[band].pop_front());
+        frames++;
+      end
+    ld_gap_permille = 0;
+    ld_start(3, first, count);
+    ld_send(first, count);
+    ld_wait_idle();
+    for (int beat = 1; beat < 2 * count; beat++)
+      if (ld_accept_cycle[beat] - ld_accept_cycle[beat - 1] > longest_gap)
+        longest_gap = ld_accept_cycle[beat] - ld_accept_cycle[beat - 1];
+    $display("load of %0d words into state bank 1 behind the pipeline: %0d cycles, longest gap between beats %0d",
+             count, ld_accept_cycle[2 * count - 1] - ld_accept_cycle[0], longest_gap);
+    if (longest_gap > PORT_WAIT_BOUND + 1)
+      fail($sformatf("load port took no beat for %0d cycles behind the pipeline, limit %0d", longest_gap,
+                     PORT_WAIT_BOUND + 1));
+    if (longest_gap <= PORT_WAIT_LIMIT)
+      fail("load port never waited for a reservation, so the odd threads did not keep state bank 1 busy");
+    for (int word = first; word < first + count; word++) image[CASE_FINAL_STATE + 256 + word] = load_words[word];
+    wait_received(frames, "odd threads", 20000);
+
+    // op list behind the busy threads
+    for (int round = 0; round < rounds; round++) begin
+      int second = round % threads;
+      int late = (second + 1) % threads;
+      int address = $urandom_range(threads * op_region - 1);
+      int unsigned beats;
+      frames = outputs_received + threads;
+      for (int band = 0; band < threads; band++)
+        if (band != late && band != second) queue_record(band_records[band].pop_front());
+      wait_source_idle();
+      source_hold_after = 3;
+      source_hold = 1'b1;
+      beats = source_beats;
+      queue_record(band_records[late].pop_front());
+      queue_record(band_records[second].pop_front());
+      while (source_beats < beats + 3) @(posedge clk_core);
+      fork
+        begin
+          reg_expect(REG_OP_LIST + 16'(address), op_shadow[address], "op list word behind the busy threads");
+          if (cfg_transfer_cycles > busy_worst) busy_worst = cfg_transfer_cycles;
+        end
+        begin
+          @(posedge cfg_req);
+          repeat (2) @(posedge clk_cfg);
+          repeat (round % 8) @(posedge clk_core);
+          #(drive_ns / 2.0);
+          source_hold = 1'b0;
+        end
+      join
+      source_hold_after = -1;
+      wait_received(frames, $sformatf("starve round %0d", round), 20000);
+    end
+    $display("op list reads acknowledged in at most %0d clk_cfg cycles idle, %0d behind the busy threads",
+             idle_worst, busy_worst);
+    if (busy_worst > idle_worst + slot_cfg_cycles)
+      fail($sformatf("op list read behind the busy threads took %0d clk_cfg cycles, %0d idle, limit %0d more",
+                     busy_worst, idle_worst, slot_cfg_cycles));
+    check_state_banks();
   endtask
 
   // Core reset alone in mid-traffic, then the whole case again
@@ -1372,7 +1555,6 @@ module galium_vdsp_tb;
     logic [31:0] data;
     logic [31:0] id;
     logic [31:0] status;
-    int unsigned release_cycle;
     bit write_done;
     case_open("workload");
     per_set = case_sets == 0 ? case_records : case_records / case_sets;
@@ -1417,9 +1599,9 @@ module galium_vdsp_tb;
         repeat (CORE_RESET_CYCLES) @(posedge clk_core);
         #(drive_ns * 2.0);
         rst_core_n = 1'b1;
-        release_cycle = cycle;
         ld_valid = 1'b1;
         ld_data = $urandom;
+        core_release_edges(CORE_READY_EDGE, "core reset in mid-traffic");
       end
     join
     wait (write_done);
@@ -1529,6 +1711,8 @@ module galium_vdsp_tb;
       end
     end
     $display("%0d cfg resets, %0d cut a transfer", resets, cut);
+    cfg_release_edges(CFG_SAMPLE_EDGE, "cfg reset with a request raised during it");
+    expect_irq(1'b1, "interrupt after the cfg reset");
     for (int index = 0; index < op_region; index++)
       reg_expect(REG_OP_LIST + 16'(base + index), op_shadow[base + index], "op list word after the cfg resets");
     reg_expect(REG_THREAD_ENABLE, enables, "THREAD_ENABLE after the cfg resets");
@@ -1613,6 +1797,54 @@ module galium_vdsp_tb;
       sink_mode = 0;
       reverse_probe(probe, $sformatf("frame after reset scenario %0d", scenario));
     end
+
+    // Test mode takes both resets straight from the pins
+    test_mode = 1'b1;
+    reg_write(REG_THREAD_ENABLE, 32'(1) << probe);
+    sink_mode = 2;
+    begin
+      logic [255:0] frame = random_frame();
+      int waited = 0;
+      expect_frame(probe, reversed(frame), reversed(frame));
+      queue_frame(probe, 4, {128'h0, frame}, 1'b1, 16'hFFFF);
+      wait_source_idle();
+      ld_start(2, 0, 4);
+      while (!(m_axis_tvalid && ld_ready)) begin
+        @(posedge clk_core);
+        if (++waited > 4000) fail("test mode: no output frame held and no load busy before the core reset");
+      end
+    end
+    @(posedge clk_core);
+    #(drive_ns * 2.0);
+    if (!(s_axis_tready && ld_ready && m_axis_tvalid)) fail("test mode: port handshakes not high before the core reset");
+    assert_core_reset();
+    #0.1;
+    if (s_axis_tready || ld_ready || m_axis_tvalid) fail("test mode: port handshakes not cleared at once by rst_core_n");
+    repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+    #(drive_ns * 2.0);
+    rst_core_n = 1'b1;
+    core_release_edges(BYPASS_CORE_READY_EDGE, "core reset in test mode");
+    cfg_release_edges(BYPASS_CFG_SAMPLE_EDGE, "cfg reset in test mode");
+    wait_core_out_of_reset();
+    check_reset_values("test mode");
+    sink_mode = 0;
+    reg_write(REG_THREAD_ENABLE, 32'(1) << probe);
+    reverse_probe(probe, "frame in test mode");
+
+    // back to function through a reset of both domains
+    test_mode = 1'b0;
+    @(posedge clk_core);
+    #(drive_ns * 2.0);
+    rst_cfg_n = 1'b0;
+    assert_core_reset();
+    fork
+      #(core_period_ns * CORE_RESET_CYCLES) rst_core_n = 1'b1;
+      #(CFG_PERIOD_NS * CFG_RESET_CYCLES) rst_cfg_n = 1'b1;
+    join
+    wait_core_out_of_reset();
+    check_reset_values("reset after test mode");
+    reg_write(REG_THREAD_ENABLE, 32'(1) << probe);
+    reverse_probe(probe, "frame after test mode");
   endtask
 
   // Every counter and switch is set here because gate-level runs start bench variables at random.
@@ -1703,7 +1935,7 @@ module galium_vdsp_tb;
       "discard": begin set_budget(260000); test_discard(); end
       "load": begin set_budget(300000); test_load(); end
       "regport": begin set_budget(30000); test_regport(); end
-      "conflict": begin set_budget(160000); test_conflict(); end
+      "conflict": begin set_budget(260000); test_conflict(); end
       "reset_core": begin set_budget(160000); test_reset_core(); end
       "reset_cfg": begin set_budget(30000); test_reset_cfg(); end
       "reset_both": begin set_budget(30000); test_reset_both(); end
