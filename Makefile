@@ -9,10 +9,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
 
 # STAGE INPUTS
 SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/galium_vdsp_func.sdc
-FLOORPLAN_INPUTS = flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/pins.tsv \
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/ties.tcl flow/pins.tsv \
   flow/tracks.tcl flow/route_layers.tcl flow/scan_replace.tcl flow/pdn.tcl
-PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/place_repair.tcl flow/global_connect.tcl
-CTS_INPUTS = flow/config.mk flow/post_cts.tcl constraints/galium_vdsp_func.sdc
+PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/ties_place.tcl flow/place_groups.tcl flow/place_repair.tcl \
+  flow/global_connect.tcl
+CTS_INPUTS = flow/config.mk flow/post_cts.tcl flow/place_groups.tcl constraints/galium_vdsp_func.sdc
 ROUTE_INPUTS = flow/config.mk flow/global_route.tcl
 FINAL_INPUTS = flow/config.mk
 
@@ -68,7 +69,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.in
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.in
-	$(ORFS) do-finish
+	$(ORFS) do-finish do-gds
 	$(call content_stamp,$(STAMPS)/final.out,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds)
 	touch $@
 
@@ -96,6 +97,31 @@ early: place
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)
+
+# SIGN-OFF
+# The register file's synthesized area at RTL freeze, THREADS = 8, which its
+# report holds the layout against.
+REGFILE_ESTIMATE_UM2 = 221588
+SIGNOFF_FULL = build/signoff/full
+OWN = build/own
+
+.PHONY: signoff run-images
+signoff: final
+	@status=0; \
+	signoff run signoff/galium_vdsp.toml --out $(SIGNOFF_FULL) || status=1; \
+	scripts/scan_shift_sim --work $(OWN)/scan $(RESULTS)/6_final.v || status=1; \
+	scripts/xprop_sim --work $(OWN)/xprop $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v || status=1; \
+	scripts/check_targets --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
+	  --database $(RESULTS)/6_final.odb --gds $(RESULTS)/6_final.gds || status=1; \
+	scripts/regfile_report --netlist $(RESULTS)/1_2_yosys.v --database $(RESULTS)/6_final.odb \
+	  --spef $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef \
+	  --estimate-um2 $(REGFILE_ESTIMATE_UM2) --work $(OWN)/regfile --output $(OWN)/regfile_report.rst || status=1; \
+	exit $$status
+
+# Pictures of the latest layout for runs/.
+run-images: final
+	openroad -python -no_splash -exit runs/layout_images.py $(RESULTS)/6_final.odb \
+	  --layout runs/layout.png --density runs/density.png
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT = build/signoff

@@ -10,8 +10,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # MODE
 # Functional mode holds scan shift off and the reset synchronizers in use.
-set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+# The implementation flow sets GALIUM_SCAN_FREE and leaves both ports free,
+# so that repair buffers scan_en and test_mode and fixes hold on the shift
+# paths as well.
+if {![info exists ::env(GALIUM_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

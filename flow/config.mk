@@ -9,6 +9,8 @@ export GALIUM_FLOW = $(GALIUM_ROOT)/flow
 export VERILOG_FILES ?= $(sort $(wildcard $(GALIUM_ROOT)/rtl/*.sv))
 export SDC_FILE = $(GALIUM_ROOT)/constraints/galium_vdsp_func.sdc
 export GALIUM_SDC = $(SDC_FILE)
+# The functional constraints leave scan_en and test_mode free in the flow.
+export GALIUM_SCAN_FREE = 1
 
 # MACROS
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -27,9 +29,14 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 
 # SYNTHESIS
+# Modules keep their hierarchy, so registers keep their module paths and the
+# copies of a register made for fanout are not merged. ABC_AREA stays 0: the
+# flow's area script maps with a delay bias (map -B 0.9) that builds the
+# register file's AND-OR read selection from NAND2 trees, about twice the
+# cells of this script.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
-export ABC_AREA = 1
+export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS = 1
 
@@ -37,6 +44,8 @@ export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(GALIUM_FLOW)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(GALIUM_FLOW)/floorplan.tcl
 export GALIUM_PINS = $(GALIUM_FLOW)/pins.tsv
+# floorplan.tcl shares the tie cells itself, eight pins to a tie.
+export SKIP_REPAIR_TIE_FANOUT = 1
 export MAKE_TRACKS = $(GALIUM_FLOW)/tracks.tcl
 export FASTROUTE_TCL = $(GALIUM_FLOW)/route_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -53,12 +62,16 @@ export PLACE_DENSITY = 0.70
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(GALIUM_FLOW)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(GALIUM_FLOW)/ties_place.tcl
 export POST_RESIZE_TCL = $(GALIUM_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(GALIUM_FLOW)/global_connect.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The kit's fanout limit of 8 binds clock nets too, so leaves take eight
+# sinks. Repeaters every 200 um rather than 100 take the insertion delay from
+# 2.7 to 2.2 ns, which the 5% derates act on.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 200 \
+  -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(GALIUM_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

@@ -1,3 +1,7 @@
+# TIE CELLS
+source $::env(GALIUM_FLOW)/ties.tcl
+
+# CORE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

@@ -244,7 +244,18 @@ foreach supply {VDD VSS} {
 }
 
 # SCAN
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Repair buffers the scan enable like any other net, so its tree counts too.
+set scan_enable_nets {}
+set nets [list [[$block findBTerm scan_en] getNet]]
+while {[llength $nets]} {
+  set nets [lassign $nets current]
+  dict set scan_enable_nets $current 1
+  foreach iterm [$current getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend nets [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+}
 set plain {}
 set loose {}
 set scan_flops 0
@@ -254,7 +265,7 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   } elseif {[string match sg13g2_sdf* $name]} {
     incr scan_flops
-    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+    if {![dict exists $scan_enable_nets [[$inst findITerm SCE] getNet]]} {
       lappend loose [$inst getName]
     }
   }

@@ -1,0 +1,16 @@
+# Hold buffers and antenna diodes are placed after the stage's own repair, and
+# the incremental routes of their neighbours can grow: in run 11 a register
+# file clock-gate enable reached 0.30 pF and 4.5 ns of slew. Slew,
+# capacitance and setup are therefore repaired once more on the final global
+# routes.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -setup -sequence unbuffer,sizeup,swap,clone,split
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+check_placement -verbose
+global_connect
+report_worst_slack -max
+report_check_types -max_slew -max_capacitance -violators

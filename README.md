@@ -2,16 +2,28 @@
 
 Galium-VDSP is the multithreaded vector DSP of a hearing-aid audio processor. Eight hardware
 threads, one per filterbank band, share a four-lane pipeline of 16 x 16 multiplies with 40-bit
-accumulation. The block is a flat hard macro on IHP SG13G2 at 137 MHz (7.30 ns) with six
-single-port SRAMs.
+accumulation. They run the band filters between an analysis and a synthesis filterbank, with
+coefficients and delay lines in single-port SRAMs. The block is a flat hard macro on IHP SG13G2
+with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
-The design is not signed off yet.
+![Placed layout](runs/layout.png)
+
+**The design is not signed off.** The layout has been taken through placement and the clock
+tree; routing, the GDS and a whole sign-off run are still open (signoff/pending).
 
 ## Targets and results
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps uncertainty | not measured yet | |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | see runs/README.rst | |
+| Issue rate, six or more threads ready | at least 800 per mille | 999 | bench `workload` |
+| Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 | bench `workload` |
+| Starting utilization | 52% | 52.0% | flow run 9 |
+| Placed cells | about 31,000 | see runs/README.rst | |
+| Line and branch coverage | 90% each | 100% and 100% | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` |
+
+The bench figures come from the sign-off command's bench check on the RTL (`make function`).
 
 ## Using the repository
 
@@ -19,19 +31,27 @@ The test command, run by CI, is:
 
     make ci
 
-It needs the installed tools of this machine: Yosys with read_slang, OpenROAD and OpenSTA,
-OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, Icarus Verilog, Python 3, the IHP SG13G2
-kit in `$PDK_ROOT`, and the `signoff` command, which is the project's sign-off.
+It runs the model's self-test, checks that the committed test cases are what the generator
+writes, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the
+flow through global and detailed placement, checks the floorplan, and runs the sign-off
+command's early check on the placed database. `make signoff` rebuilds every stage to GDS and runs
+the whole sign-off and the project's own checks; it takes hours.
+
+The project needs the tools installed on this machine: Yosys with read_slang, OpenROAD and
+OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout with its
+Python module (`$PYTHON_EXE`), Python 3, the IHP SG13G2 kit in `$PDK_ROOT`, and the `signoff`
+command, which is the project's sign-off. Only a SIGNOFF PASS from that command counts as signed
+off.
 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | top-level testbench |
 | model/ | reference model and test-case generator |
-| tests/cases/ | generated test cases |
-| constraints/ | SDC by mode |
+| tests/cases/ | test cases written by the generator |
+| constraints/ | SDC for the functional and scan shift modes |
 | flow/ | flow settings and the project's Tcl stages |
-| scripts/ | own checks |
+| scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | specification, interface specification, design review |
 | runs/ | run table and run records |
