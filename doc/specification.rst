@@ -492,3 +492,58 @@ ports of the register file. Cover properties count bank conflicts
 (``thread_wake``). The three event counters of the register map count the
 same events, so the workload run can print each cover's hits through the
 register port.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, sized at the floorplan from the synthesized
+area at 52% starting utilization, as OpenROAD's ``initialize_floorplan``
+counts it (cells and macros over the core). The script
+``flow/floorplan_size.tcl`` derives the core from the netlist each time. For
+the netlist of flow run 10 (see runs/):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cell area
+     - 770,814 um2
+   * - Macro area (five 784.48 x 118.78 um, one 416.64 x 118.78 um)
+     - 515,391 um2
+   * - Core at 52%
+     - 1,935.84 x 1,277.64 um (2,473,307 um2)
+   * - Die, with margins of 10.08 and 11.34 um
+     - 1,956.00 x 1,300.32 um
+
+The first estimate of the plan (0.60 mm2 of cells, a core of about
+1,790 x 1,200 um) was replaced by these figures (design review R10).
+
+The macros keep R0 or MX, and each one's pin edge faces open logic.
+
+* Coefficient banks 0 and 1 sit in the north-west and north-east corners, R0,
+  pins facing south onto the datapath.
+* State banks 0 (MX, pins up) and 1 (R0, pins down) stand back to back,
+  centred, with their lower edge 150 um above the south macros. This leaves
+  corridors of about 576 um on either side and a datapath band of 652 um
+  between the state pair and the coefficient banks (design review R9).
+* The frame buffer (MX) and the op list (MX) sit in the south-west and
+  south-east corners with their pins facing up. The stream and load pins use
+  the 735 um of south edge between them.
+* Halos are 40 um on a macro's pin edge and 20 um elsewhere.
+
+The register file and the four lanes fill the datapath band, lane 0 westmost
+under coefficient bank 0. The scheduler, decode and the core side of the
+register port sit in the east corridor near the op list, the ``clk_cfg`` side
+of the register port in the west corridor by its pins, and the stream and load
+logic in the south band. Placement runs at a target density of 0.70.
+
+Power grid
+----------
+
+Metal1 follow-pin rails carry the cells' supplies. TopMetal1 straps, 4 um wide
+on a 75.6 um pitch, run over the whole block and are its supply pins. Metal5
+straps, 2 um wide on a 20 um pitch, cross the SRAMs and their upright Metal4
+supply pins (VDD!, VDDARRAY! and VSS!). Nothing is drawn on TopMetal2, which
+belongs to the chip. The limit on static drop is 3% of the supply per rail;
+Metal5 straps over the logic will be added if the drop analysis asks for them.
