@@ -14,7 +14,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flo
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/ties_place.tcl flow/place_groups.tcl flow/place_repair.tcl \
   flow/global_connect.tcl
 CTS_INPUTS = flow/config.mk flow/post_cts.tcl flow/place_groups.tcl constraints/galium_vdsp_func.sdc
-ROUTE_INPUTS = flow/config.mk flow/global_route.tcl
+ROUTE_INPUTS = flow/config.mk flow/global_route.tcl flow/global_route_post.tcl
 FINAL_INPUTS = flow/config.mk
 
 .PHONY: all synth floorplan place cts route final pins ci-flow check-floorplan early clean-flow FORCE

@@ -37,6 +37,9 @@ export CORNERS = slow fast
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 0
+# Constants cross module ports, so the logic and flops that they make dead
+# (port logic of unused bank requesters, for one) go: 2,500 cells.
+export SYNTH_OPT_HIER = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 export REMOVE_ABC_BUFFERS = 1
 
@@ -65,6 +68,10 @@ export POST_GLOBAL_PLACE_TCL = $(GALIUM_FLOW)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(GALIUM_FLOW)/ties_place.tcl
 export POST_RESIZE_TCL = $(GALIUM_FLOW)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(GALIUM_FLOW)/global_connect.tcl
+# Repair aims at 80% of the slew and capacitance limits, so that the routed
+# wires still meet them, the SRAM pins' 0.60 ns and 64 fF among them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # The kit's fanout limit of 8 binds clock nets too, so leaves take eight
@@ -78,4 +85,5 @@ export HOLD_SLACK_MARGIN = 0.05
 
 # ROUTING AND FINISH
 export PRE_GLOBAL_ROUTE_TCL = $(GALIUM_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(GALIUM_FLOW)/global_route_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,8 +1,7 @@
 # Hold buffers and antenna diodes are placed after the stage's own repair, and
-# the incremental routes of their neighbours can grow: in run 11 a register
-# file clock-gate enable reached 0.30 pF and 4.5 ns of slew. Slew,
-# capacitance and setup are therefore repaired once more on the final global
-# routes.
+# the incremental routes around them can grow: one register-file clock-gate
+# enable reached 0.30 pF and 4.5 ns of slew that way. Slew, capacitance and
+# setup are therefore repaired once more on the final global routes.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design_helper

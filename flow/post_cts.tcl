@@ -28,7 +28,7 @@ while {[llength $crowded]} {
     }
   }
   if {[llength $pins] <= $fanout_limit} continue
-  foreach group [groups_by_place $pins $fanout_limit] {
+  foreach group [groups_by_place $pins $fanout_limit [expr {20 * [$block getDbUnitsPerMicron]}]] {
     set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_fanout_$added"]
     set branch [odb::dbNet_create $block "clknet_fanout_$added"]
     $branch setSigType CLOCK
@@ -50,6 +50,41 @@ while {[llength $crowded]} {
   lappend crowded $net
 }
 puts "Clock fanout: $added buffers added"
+
+# SRAM CLOCK PINS
+# The tree builder can feed an SRAM clock pin from the far side of the macros
+# (state bank 1 from above state bank 0), and the route round them took the
+# pin to its 0.38 ns slew limit. An SRAM clock pin whose driver is over
+# 100 um away takes a buffer of its own outside the halo at its pin edge.
+set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set step [expr {45 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm A_CLK]
+  set net [$pin getNet]
+  lassign [$pin getAvgXY] found x y
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if {abs($driver_x - $x) + abs($driver_y - $y) <= $reach} continue
+  set box [$inst getBBox]
+  set side [expr {2 * $y < [$box yMin] + [$box yMax] ? -$step : $step}]
+  set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_macro_$added"]
+  set branch [odb::dbNet_create $block "clknet_macro_$added"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $pin disconnect
+  $pin connect $branch
+  $buffer setLocation $x [expr {$y + $side}]
+  $buffer setPlacementStatus PLACED
+  puts "Clock: [$inst getName] clocked through [$buffer getName]"
+  incr added
+}
 
 # TIMING REPAIR
 # The port budgets count from the built tree's mean arrival, so the constraints

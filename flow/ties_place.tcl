@@ -1,6 +1,7 @@
 # Global placement has spread the pins that share a tie, so the tie pins are
 # grouped again by place, eight to a tie, and each tie goes to the middle of
-# its pins.
+# its pins. The pins of a macro are grouped apart from all others, since a
+# group that spans two facing SRAM edges routes around the macros.
 set block [ord::get_db_block]
 set fanout_limit 8
 
@@ -20,14 +21,25 @@ foreach {master_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
       if {!$found} {
         lassign [[$iterm getInst] getLocation] x y
       }
-      lappend pins [list $x $y $iterm]
+      set owner [expr {[[$iterm getInst] isBlock] ? [[$iterm getInst] getName] : "cells"}]
+      dict lappend pins $owner [list $x $y $iterm]
     }
   }
 
+  set groups {}
+  dict for {owner owned} $pins {
+    lappend groups {*}[groups_by_place $owned $fanout_limit [expr {20 * [$block getDbUnitsPerMicron]}]]
+  }
   set index 0
-  foreach group [groups_by_place $pins $fanout_limit] {
-    set tie [lindex $ties $index]
-    set net [[$tie findITerm $output] getNet]
+  foreach group $groups {
+    if {$index < [llength $ties]} {
+      set tie [lindex $ties $index]
+      set net [[$tie findITerm $output] getNet]
+    } else {
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${master_name}_placed_$index"]
+      set net [odb::dbNet_create $block "${master_name}_placed_net_$index"]
+      [$tie findITerm $output] connect $net
+    }
     set sum_x 0
     set sum_y 0
     foreach pin $group {
@@ -49,5 +61,5 @@ foreach {master_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
   }
-  puts "Ties: [llength $pins] pins on $index $master_name cells, grouped by place"
+  puts "Ties: [llength [concat {*}[dict values $pins]]] pins on $index $master_name cells, grouped by place"
 }

@@ -8,18 +8,26 @@ with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-**The design is not signed off.** The layout has been taken through placement and the clock
-tree; routing, the GDS and a whole sign-off run are still open (signoff/pending).
+**The design is not signed off.** The layout has been taken through placement, the clock tree
+and global routing. Detailed routing, the GDS and a whole sign-off run are still to come, and
+the placed design is about 41,600 cells against the requirement's 31,000 (runs/README.rst and
+runs/run07_synthesis.rst give the counts and their cause).
 
 ## Targets and results
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | see runs/README.rst | |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | -0.01 ns after placement (ideal clocks) and at global routing | CI flow run 12, run 11 |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 | bench `workload` |
 | Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 | bench `workload` |
-| Starting utilization | 52% | 52.0% | flow run 9 |
-| Placed cells | about 31,000 | see runs/README.rst | |
+| Starting utilization | 52% | 52.00% | CI flow run 12, floorplan check |
+| Placed cells | about 31,000 | 41,566 (39,593 synthesized) | CI flow run 12 |
+| Hold, slow and fast | 50 ps uncertainty | repaired in the flow, not yet signed | run 11 |
+| Hold buffers | under 8% of cell area | about 3% (2,832 buffers) | run 11 |
+| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; the early check passes | CI early check |
+| Static IR drop | 3% per rail | not measured yet | |
+| Register-file read | one cycle with write-through | one cycle by design; placed setup slack 0.72 ns (estimate) | regfile report on placement |
+| Operand read to writeback | at most 6 cycles | 5 cycles by design | specification |
 | Line and branch coverage | 90% each | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` |
 
