@@ -500,7 +500,7 @@ The outline is a 3:2 rectangle, sized at the floorplan from the synthesized
 area at 52% starting utilization, as OpenROAD's ``initialize_floorplan``
 counts it (cells and macros over the core). The script
 ``flow/floorplan_size.tcl`` derives the core from the netlist each time. For
-the netlist of flow run 10 (see runs/):
+the netlist of flow run 12 (see runs/):
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +508,13 @@ the netlist of flow run 10 (see runs/):
    * - Quantity
      - Value
    * - Synthesized cell area
-     - 770,814 um2
+     - 741,845 um2
    * - Macro area (five 784.48 x 118.78 um, one 416.64 x 118.78 um)
      - 515,391 um2
    * - Core at 52%
-     - 1,935.84 x 1,277.64 um (2,473,307 um2)
+     - 1,909.44 x 1,266.30 um (2,417,924 um2)
    * - Die, with margins of 10.08 and 11.34 um
-     - 1,956.00 x 1,300.32 um
+     - 1,929.60 x 1,288.98 um
 
 The first estimate of the plan (0.60 mm2 of cells, a core of about
 1,790 x 1,200 um) was replaced by these figures (design review R10).
@@ -525,11 +525,11 @@ The macros keep R0 or MX, and each one's pin edge faces open logic.
   pins facing south onto the datapath.
 * State banks 0 (MX, pins up) and 1 (R0, pins down) stand back to back,
   centred, with their lower edge 150 um above the south macros. This leaves
-  corridors of about 576 um on either side and a datapath band of 652 um
+  corridors of about 562 um on either side and a datapath band of 641 um
   between the state pair and the coefficient banks (design review R9).
 * The frame buffer (MX) and the op list (MX) sit in the south-west and
   south-east corners with their pins facing up. The stream and load pins use
-  the 735 um of south edge between them.
+  the 708 um of south edge between them.
 * Halos are 40 um on a macro's pin edge and 20 um elsewhere.
 
 The register file and the four lanes fill the datapath band, lane 0 westmost

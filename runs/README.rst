@@ -154,7 +154,7 @@ counts.
      - 851,012
      - 41,566
 
-Run 12 itself was in detailed routing when this table was written. The
+Run 12 itself had finished global routing when this table was written. The
 picture (``layout.png``) and the density map (``density.png``, 20 um bins)
 are of the CI 12 placement.
 
