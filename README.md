@@ -10,7 +10,7 @@ with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 **The design is not signed off.** The layout has been taken through placement, the clock tree
 and global routing. Detailed routing, the GDS and a whole sign-off run are still to come, and
-the placed design is about 41,600 cells against the requirement's 31,000 (runs/README.rst and
+the design places at about 41,600 cells, and about 49,500 after the clock tree and hold repair, against the requirement's 31,000 (runs/README.rst and
 runs/run07_synthesis.rst give the counts and their cause).
 
 ## Targets and results
@@ -21,7 +21,7 @@ runs/run07_synthesis.rst give the counts and their cause).
 | Issue rate, six or more threads ready | at least 800 per mille | 999 | bench `workload` |
 | Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 | bench `workload` |
 | Starting utilization | 52% | 52.00% | CI flow run 12, floorplan check |
-| Placed cells | about 31,000 | 41,566 (39,593 synthesized) | CI flow run 12 |
+| Placed cells | about 31,000 | 41,566 after placement (39,593 synthesized); 49,520 after the tree and hold repair | CI flow run 12; run 11 |
 | Hold, slow and fast | 50 ps uncertainty | repaired in the flow, not yet signed | run 11 |
 | Hold buffers | under 8% of cell area | about 3% (2,832 buffers) | run 11 |
 | Port budgets | 2.9, 3.65 and 20 ns | in the SDC; the early check passes | CI early check |
