@@ -1,166 +1,222 @@
 Runs
 ====
 
-Every flow run of the full design at ``THREADS = 8``, at 7.30 ns. Slack is
-setup at the slow corner (1.08 V, 125 C) with 5% derates and 220 ps of
-uncertainty, from the flow's own reports: ideal clocks and placement
-parasitics up to placement, propagated clocks after the tree, global-route
-parasitics at global routing. Hold figures before the tree are with ideal
-clocks and unrepaired. Cell counts include buffers, ties and clock cells,
-without fill. No run has reached detailed routing yet, so there are no DRC
-counts.
+Galium-VDSP is placed and routed flat on IHP SG13G2 at 137 MHz (7.30 ns),
+with six SRAMs in the floorplan of the plan. Each run below went through the
+flow of ``flow/`` from synthesis, unless its record says it started from an
+earlier run's database. Timing figures are at the slow corner (1.08 V,
+125 C) with the specification's 220 ps setup uncertainty and 5% derates:
+ideal clocks and placement parasitics up to placement, the built tree and
+placement parasitics after the tree, and global-route parasitics after
+global routing. The SRAM figures rest on the kit's slow and fast Liberty
+views of the macros, not on typical-only models.
+
+Run table
+---------
+
+Cells are placed standard cells without fill, macros and antenna diodes,
+and area is their cell area. Hold is the number of hold buffers. Overflow is
+global routing's total, and DRC the detailed router's count at its end.
+A dash marks a figure that the run did not reach.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 10 9 9 12 8 10 10
 
    * - Run
      - Change
-     - Stage
+     - Stage reached
      - WNS (ns)
      - TNS (ns)
      - Hold
      - Overflow
-     - Cell area (um2)
+     - DRC
+     - Area (um2)
      - Cells
    * - 1
-     - First full RTL, density 0.60, no repair in placement
-     - place
+     - First placement, ``ABC_AREA = 1``, density 0.60
+     - placement
      - -1.38
-     - -138.0
-     - -0.42
-     - 
-     - 978,513
-     - 
+     - not recorded
+     - -
+     - -
+     - -
+     - 978,500
+     - 66,723
    * - 2
-     - Scheduler and decode in an inclusive region
-     - GPL-0307
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - Scheduler and decode held in a region
+     - global placement, GPL-0307
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - 3
-     - Exclusive region, 420 x 360 um
-     - GPL-0307
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - Larger region
+     - global placement, GPL-0307
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - 4
-     - Setup repair before legalization, no buffer moves
-     - place
+     - Regions removed
+     - placement
      - -0.50
-     - -14.09
-     - -0.31
-     - 
-     - 980,273
-     - 
+     - not recorded
+     - -
+     - -
+     - -
+     - 980,300
+     - 66,704
    * - 5
-     - Placement density 0.70
-     - place
+     - Density 0.70
+     - placement
      - -0.25
      - -2.97
-     - -0.38
-     - 
-     - 979,921
-     - 66,648
+     - -
+     - -
+     - -
+     - 979,900
+     - 66,653
    * - 6
      - Clock tree on run 5
-     - cts
+     - clock tree
      - -0.54
-     - -10.6
-     - 1,142 buffers
-     - 
-     - 1,143,480
-     - 
-   * - 7
-     - Synthesis settings and shared ties (run07_synthesis.rst)
-     - place
+     - not recorded
+     - 1,142
+     - -
+     - -
+     - 1,124,700
+     - 71,240
+   * - 7a
+     - Ties shared eight to a tie, ``ABC_AREA = 1``
+     - placement
+     - -0.018
+     - -0.081
+     - -
+     - -
+     - -
+     - 918,527
+     - 58,291
+   * - 7b
+     - As 7a, ``ABC_AREA = 0``
+     - placement
      - -0.072
      - -0.296
-     - 
-     - 
-     - 
+     - -
+     - -
+     - -
+     - 878,273
      - 43,034
+   * - 7c
+     - As 7a, Yosys's default ABC script
+     - placement
+     - -0.103
+     - -3.757
+     - -
+     - -
+     - -
+     - 831,313
+     - 40,769
    * - 8
-     - Yosys's default ABC script, scan chains end on reset flops
-       (run08_scan_ends.rst)
-     - cts
+     - Default ABC script in the flow, ties grouped by place, scan chains end on cleared flops
+     - clock tree
      - -0.359
-     - -26.7
-     - 
-     - 
-     - 
+     - -26.69
+     - 1,030
+     - -
+     - -
+     - 979,789
      - 44,738
    * - 8b
-     - Tree repeaters every 200 um
-     - cts
+     - Run 8's placement, clock repeaters every 200 um
+     - clock tree
      - -0.421
-     - -17.9
-     - 
-     - 
-     - 
+     - -17.91
+     - 934
+     - -
+     - -
+     - 957,631
      - 44,237
+   * - 7b-tree
+     - Run 7b's placement through the clock tree
+     - clock tree
+     - +0.010
+     - 0
+     - 930
+     - -
+     - -
+     - 1,018,764
+     - 46,918
    * - 9
-     - ``ABC_AREA = 0``, repeaters every 200 um (run09_scan_enable.rst)
-     - grt, stopped
+     - ``ABC_AREA = 0``, repeaters every 200 um
+     - global routing, stopped
      - -0.025
-     - 
-     - 774 buffers
-     - 
-     - 
-     - 
+     - -0.057
+     - 774
+     - -
+     - -
+     - 998,920
+     - 46,396
    * - 10
-     - ``scan_en`` free in the flow, so its tree is built
-       (run10_global_route.rst)
-     - grt, stopped
-     - -0.035
-     - -0.115
-     - 836 + repair
+     - ``scan_en`` and ``test_mode`` free in the flow, clock fanout split
+     - global routing, stopped
+     - +0.005
      - 0
-     - 
-     - 
+     - 836
+     - 0
+     - -
+     - 1,008,609
+     - 47,603
    * - 11
-     - Hold margin 0.15 ns after the tree, clock fanout split to 8
-     - grt
-     - -0.01
-     - 
-     - 2,753 + 79 buffers
+     - Run 10's placement, hold margin 0.15 ns after the tree
+     - global routing
+     - -1.45
+     - -1.83
+     - 2,832
      - 0
-     - 
-     - 
-   * - CI 11
-     - Run 11's settings through placement, as ``make ci`` runs them
-     - place
-     - -0.05
-     - -1.06
-     - 
-     - 
-     - 
-     - 44,175
+     - -
+     - 1,039,912
+     - 49,520
    * - CI 12
-     - Run 12's settings (``SYNTH_OPT_HIER = 1``, ties grouped by macro,
-       20% slew and capacitance margins) through placement, as ``make ci``
-       runs them
-     - place
+     - Run 12's settings through placement, as ``make ci`` runs them
+     - placement
      - -0.01
      - -0.01
-     - 
-     - 
+     - -
+     - -
+     - -
      - 851,012
      - 41,566
+   * - 12
+     - ``SYNTH_OPT_HIER = 1``, ties per macro, repair margins, repair after global routing
+     - detailed routing, in progress
+     - -
+     - -
+     - -
+     - 0
+     - 7,303 after the second pass
+     - -
+     - -
 
-Run 12 itself had finished global routing when this table was written. The
-picture (``layout.png``) and the density map (``density.png``, 20 um bins)
-are of the CI 12 placement.
+Run 12's detailed routing went from 27,680 violations after its first pass
+to 7,303 after its second, and was still running when this table was
+written. Its figures and record follow when it ends.
 
-The records of runs 7 to 11 are in this folder. Runs 1 to 6 decided the
-placement density (0.70), showed that placement regions cannot be used next
-to halos of this size (the placer counts the whole macro and halo area as
-fixed area inside the region), and that repair must not move buffers before
-legalization, because it strung over 40 ``rebuffer`` cells onto one scheduler
-net, and legalization then took the slack from -0.555 ns to -1.55 ns.
+Records
+-------
+
+- ``run07_synthesis.rst``: the cell count, the synthesis settings and the
+  counts per ``THREADS`` value.
+- ``run08_scan_ends.rst``: scan chains that end on flops the reset clears,
+  and the clock tree's insertion delay.
+- ``run09_scan_enable.rst``: the unbuffered scan enable.
+- ``run10_global_route.rst``: clock fanout and hold at global routing
+  (runs 10 and 11).
+``layout.png`` and ``density.png`` show the CI 12 placement (cells coloured
+by unit, and cell area over free area in 20 um bins), made by
+``runs/layout_images.py`` (``make run-images`` draws the final layout).
