@@ -205,8 +205,9 @@ on up to ``tdata[63]``. TUSER, TLAST, TVALID and TREADY of a stream follow its
 data bus. ``ld_data`` interleaves its two halves the same way (``ld_data[0]``,
 ``ld_data[16]``, ``ld_data[1]``, ...), followed by ``ld_valid`` and
 ``ld_ready``. The register port, the interrupt, ``clk_cfg`` and ``rst_cfg_n``
-sit on the west edge, the test ports on the east edge. The pin script writes
-the order from a table (``flow/pins.tcl``).
+sit on the west edge, the test ports on the east edge. The pin order is
+written from the interface table ``flow/interfaces.tsv``, which
+``flow/pin_order.tcl`` expands into ``flow/pins.tsv``.
 
 Input stream
 ------------
