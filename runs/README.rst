@@ -194,18 +194,20 @@ A dash marks a figure that the run did not reach.
      - 41,566
    * - 12
      - ``SYNTH_OPT_HIER = 1``, ties per macro, repair margins, repair after global routing
-     - detailed routing, in progress
+     - detailed routing
      - -
      - -
      - -
      - 0
-     - 7,303 after the second pass
+     - 0
      - -
      - -
 
 Run 12's detailed routing went from 27,680 violations after its first pass
-to 7,303 after its second, and was still running when this table was
-written. Its figures and record follow when it ends.
+to 7,303 after its second and to none after its last, with no signal wire on
+TopMetal1 or TopMetal2 (428,983 vias). Its timing after routing, the final
+stage, the GDS and the sign-off run were not reached when this table was
+written.
 
 Records
 -------

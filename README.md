@@ -8,8 +8,9 @@ with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-**The design is not signed off.** The layout has been taken through placement, the clock tree
-and global routing. Detailed routing, the GDS and a whole sign-off run are still to come, and
+**The design is not signed off.** The layout has been taken through placement, the clock tree,
+global routing and detailed routing (run 12, no router violations). The final stage, the GDS
+and a whole sign-off run are still to come, and
 the design places at about 41,600 cells, and about 49,500 after the clock tree and hold repair, against the requirement's 31,000 (runs/README.rst and
 runs/run07_synthesis.rst give the counts and their cause).
 
