@@ -101,7 +101,7 @@ clean-flow:
 # SIGN-OFF
 # The register file's synthesized area at RTL freeze, THREADS = 8, which its
 # report holds the layout against.
-REGFILE_ESTIMATE_UM2 = 221588
+REGFILE_ESTIMATE_UM2 = 228564
 SIGNOFF_FULL = build/signoff/full
 OWN = build/own
 

@@ -44,18 +44,29 @@ set_output_delay {*}$cfg_reference -max 10.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$cfg_reference -min 0.0 [get_ports {scan_out[8]}]
 
 # FUNCTIONAL PORTS ON THE TESTER
-set ports [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready ld_data[*] ld_valid rst_core_n}]
+set ports [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid m_axis_tready ld_data[*] ld_valid}]
 set_input_delay {*}$core_reference -max 10.0 $ports
 set_input_delay {*}$core_reference -min 0.0 $ports
 set ports [get_ports {s_axis_tready m_axis_tdata[*] m_axis_tuser[*] m_axis_tlast m_axis_tvalid ld_ready}]
 set_output_delay {*}$core_reference -max 10.0 $ports
 set_output_delay {*}$core_reference -min 0.0 $ports
-set ports [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*] rst_cfg_n}]
+set ports [get_ports {cfg_req cfg_we cfg_addr[*] cfg_wdata[*]}]
 set_input_delay {*}$cfg_reference -max 10.0 $ports
 set_input_delay {*}$cfg_reference -min 0.0 $ports
 set ports [get_ports {cfg_rdata[*] cfg_ack irq_frame_done}]
 set_output_delay {*}$cfg_reference -max 10.0 $ports
 set_output_delay {*}$cfg_reference -min 0.0 $ports
+
+# RESETS
+set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
+set_input_delay 0.0 -clock clk_cfg [get_ports rst_cfg_n]
+# The reset synchronizers are bypassed, so the reset ports reach the flops'
+# clears and the clk_cfg synchronizer of the core reset state directly. Their
+# assertion is asynchronous and the tester holds them steady while it shifts,
+# so only the spread across the flops is bounded, to one functional period.
+set_max_delay 7.30 -ignore_clock_latency -from [get_ports {rst_core_n rst_cfg_n}]
+# An asynchronous reset input has no hold relation to either clock.
+set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 
 # CLOCK DOMAIN CROSSINGS
 # No chain mixes the clocks, but the functional crossings stay wired in shift.

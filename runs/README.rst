@@ -7,9 +7,10 @@ flow of ``flow/`` from synthesis, unless its record says it started from an
 earlier run's database. Timing figures are at the slow corner (1.08 V,
 125 C) with the specification's 220 ps setup uncertainty and 5% derates:
 ideal clocks and placement parasitics up to placement, the built tree and
-placement parasitics after the tree, and global-route parasitics after
-global routing. The SRAM figures rest on the kit's slow and fast Liberty
-views of the macros, not on typical-only models.
+placement parasitics after the tree, global-route parasitics after global
+routing, and sign-off's extracted parasitics for run 12. The SRAM figures
+rest on the kit's slow and fast Liberty views of the macros, not on
+typical-only models.
 
 Run table
 ---------
@@ -194,20 +195,23 @@ A dash marks a figure that the run did not reach.
      - 41,566
    * - 12
      - ``SYNTH_OPT_HIER = 1``, ties per macro, repair margins, repair after global routing
-     - detailed routing
-     - -
-     - -
-     - -
+     - GDS and sign-off
+     - -1.098
+     - -24.99
+     - 2,496
      - 0
      - 0
-     - -
-     - -
+     - 1,016,287
+     - 47,335
 
-Run 12's detailed routing went from 27,680 violations after its first pass
-to 7,303 after its second and to none after its last, with no signal wire on
-TopMetal1 or TopMetal2 (428,983 vias). Its timing after routing, the final
-stage, the GDS and the sign-off run were not reached when this table was
-written.
+Run 12's WNS and TNS are sign-off's, at the slow corner with extracted
+parasitics at maximum RC. Its detailed routing went from 27,680 violations
+after its first pass to 7,303 after its second and to none after its last,
+with no signal wire on TopMetal1 or TopMetal2 (428,983 vias). The sign-off
+run passed DRC, LVS, routing, antenna, crossings, equivalence and the
+bench on both netlists, and failed setup, hold at the port input registers,
+three clock pins' slew, seven SRAM pins' slew and capacitance, and the
+comparison with the RTL; ``signoff/pending`` lists each with its figure.
 
 Records
 -------
@@ -219,6 +223,10 @@ Records
 - ``run09_scan_enable.rst``: the unbuffered scan enable.
 - ``run10_global_route.rst``: clock fanout and hold at global routing
   (runs 10 and 11).
-``layout.png`` and ``density.png`` show the CI 12 placement (cells coloured
-by unit, and cell area over free area in 20 um bins), made by
-``runs/layout_images.py`` (``make run-images`` draws the final layout).
+- ``run12_route.rst``: routing, the sign-off run and what it found.
+
+``layout.png`` and ``density.png`` show run 12's final layout (cells
+coloured by unit, clock buffers dark, and cell area over free area in 20 um
+bins), made by ``runs/layout_images.py`` with ``make run-images``.
+``signoff.csv`` holds the figures of run 12's sign-off run, written by
+``signoff run --record``.

@@ -43,6 +43,12 @@ modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[3]"]
+reason = "the band number runs from 0 to THREADS - 1 = 7, so the top bit of the 4-bit band field is always 0 at THREADS = 8"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

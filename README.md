@@ -8,25 +8,27 @@ with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-**The design is not signed off.** The layout has been taken through placement, the clock tree,
-global routing and detailed routing (run 12, no router violations). The final stage, the GDS
-and a whole sign-off run are still to come, and
-the design places at about 41,600 cells, and about 49,500 after the clock tree and hold repair, against the requirement's 31,000 (runs/README.rst and
-runs/run07_synthesis.rst give the counts and their cause).
+**The design is not signed off.** Run 12 reached GDS, and the whole sign-off run on it gave
+SIGNOFF FAIL. DRC, LVS, routing, antennas, equivalence, crossings, the gate-level runs, power, IR
+drop and the grid pass. Setup (-1.098 ns, slow corner), hold at the port input registers
+(-0.132 ns, fast corner), clock-pin slew at three pins, SRAM pin slew and capacitance, and the
+RTL-to-layout comparison miss. Each miss is listed with its figure in signoff/pending, and
+runs/run12_route.rst gives the causes. The design also places at about 41,600 cells, and about
+47,300 after the clock tree and repair, against the requirement's 31,000 (runs/run07_synthesis.rst).
 
 ## Targets and results
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | -0.01 ns after placement (ideal clocks) and at global routing | CI flow run 12, run 11 |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | -1.098 ns signed off after routing (-0.01 ns placed) | run 12 sign-off |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 | bench `workload` |
 | Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 | bench `workload` |
 | Starting utilization | 52% | 52.00% | CI flow run 12, floorplan check |
 | Placed cells | about 31,000 | 41,566 after placement (39,593 synthesized); 49,520 after the tree and hold repair | CI flow run 12; run 11 |
-| Hold, slow and fast | 50 ps uncertainty | repaired in the flow, not yet signed | run 11 |
-| Hold buffers | under 8% of cell area | about 3% (2,832 buffers) | run 11 |
+| Hold, slow and fast | 50 ps uncertainty | -0.089 ns slow, -0.132 ns fast | run 12 sign-off |
+| Hold buffers | under 8% of cell area | 4.0% (2,496 buffers) | run 12, check_targets |
 | Port budgets | 2.9, 3.65 and 20 ns | in the SDC; the early check passes | CI early check |
-| Static IR drop | 3% per rail | not measured yet | |
+| Static IR drop | 3% per rail | passes (ir check) | run 12 sign-off |
 | Register-file read | one cycle with write-through | one cycle by design; placed setup slack 0.72 ns (estimate) | regfile report on placement |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design | specification |
 | Line and branch coverage | 90% each | 100% and 100% | `signoff --only coverage` |
