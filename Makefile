@@ -8,7 +8,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # STAGE INPUTS
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk constraints/galium_vdsp_func.sdc
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_canonicalize.tcl constraints/galium_vdsp_func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/ties.tcl flow/pins.tsv \
   flow/tracks.tcl flow/route_layers.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/ties_place.tcl flow/place_groups.tcl flow/place_repair.tcl \

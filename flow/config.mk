@@ -35,6 +35,7 @@ export CORNERS = slow fast
 # register file's AND-OR read selection from NAND2 trees, about twice the
 # cells of this script.
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_CANONICALIZE_TCL = $(GALIUM_FLOW)/synth_canonicalize.tcl
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 0
 # Constants cross module ports, so the logic and flops that they make dead

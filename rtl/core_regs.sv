@@ -107,6 +107,7 @@ module core_regs #(
 
   typedef enum logic [2:0] {
     IDLE,
+    DECODE,
     ACCESS,
     BANK_REQUEST,
     BANK_WAIT1,
@@ -126,19 +127,34 @@ module core_regs #(
   end
 
   // ADDRESS DECODE
+  // The address is decoded into registered one-hot selects in the cycle after
+  // the copy, because the read selection spans the banks' capture registers
+  // across the die and missed setup when decoded in the access cycle.
   logic       register_hit;
-  logic [3:0] register_index;
   logic       ops_hit;
   logic       bank_hit;
   logic [2:0] bank_id;
-  logic       bank_half;
 
   assign register_hit = request_address[15:4] == 12'h010 && request_address[3:0] <= 4'hB;
-  assign register_index = request_address[3:0];
   assign ops_hit = request_address[15:8] == 8'h10;
   assign bank_id = request_address[11:9];
-  assign bank_half = request_address[0];
   assign bank_hit = request_address[15:12] == 4'h2 && bank_id <= 3'd4;
+
+  logic [11:0] register_select;  // one-hot register index
+  logic        ops_select;
+  logic [4:0]  bank_select;      // one-hot bank, banks with reads only
+  logic        bank_half;
+  logic        direct;           // finishes in the access cycle
+
+  always_ff @(posedge clk) begin
+    if (state == DECODE) begin
+      register_select <= register_hit ? 12'(1 << request_address[3:0]) : 12'd0;
+      ops_select <= ops_hit;
+      bank_select <= (bank_hit && !request_write) ? 5'(1 << bank_id) : 5'd0;
+      bank_half <= request_address[0];
+      direct <= !ops_hit && !(bank_hit && !request_write);
+    end
+  end
 
   localparam logic [3:0] REG_CONTROL = 4'h0;
   localparam logic [3:0] REG_THREAD_ENABLE = 4'h1;
@@ -180,19 +196,19 @@ module core_regs #(
   end
 
   // REGISTER WRITES
-  logic register_write;
-  logic counter_clear;
-  logic load_accept;
+  logic [11:0] register_write;
+  logic        counter_clear;
+  logic        load_accept;
 
-  assign register_write = state == ACCESS && request_write && register_hit;
-  assign counter_clear = register_write && register_index == REG_CONTROL && request_write_data[0];
-  assign load_accept = register_write && register_index == REG_LOAD_CONTROL && !load_busy && !request_write_data[2];
+  assign register_write = (state == ACCESS && request_write) ? register_select : 12'd0;
+  assign counter_clear = register_write[REG_CONTROL] && request_write_data[0];
+  assign load_accept = register_write[REG_LOAD_CONTROL] && !load_busy && !request_write_data[2];
 
   logic [THREADS-1:0] frame_done;
   logic [THREADS-1:0] irq_enable;
   logic [THREADS-1:0] frame_done_clear;
 
-  assign frame_done_clear = (register_write && register_index == REG_FRAME_DONE) ? request_write_data[THREADS-1:0] : '0;
+  assign frame_done_clear = register_write[REG_FRAME_DONE] ? request_write_data[THREADS-1:0] : '0;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -205,10 +221,10 @@ module core_regs #(
       load_first <= 8'd0;
       load_count <= 8'd0;
     end else begin
-      if (register_write && register_index == REG_THREAD_ENABLE) begin
+      if (register_write[REG_THREAD_ENABLE]) begin
         thread_enable <= request_write_data[THREADS-1:0];
       end
-      if (register_write && register_index == REG_IRQ_ENABLE) begin
+      if (register_write[REG_IRQ_ENABLE]) begin
         irq_enable <= request_write_data[THREADS-1:0];
       end
 
@@ -263,39 +279,28 @@ module core_regs #(
 
   // REGISTER READS
   logic [31:0] register_read_data;
-
-  always_comb begin
-    register_read_data = 32'd0;
-    case (register_index)
-      REG_THREAD_ENABLE: register_read_data = 32'(thread_enable);
-      REG_FRAME_DONE: register_read_data = 32'(frame_done);
-      REG_IRQ_ENABLE: register_read_data = 32'(irq_enable);
-      REG_LOAD_CONTROL: register_read_data = {8'd0, load_count, load_first, 6'd0, load_bank};
-      REG_LOAD_STATUS: register_read_data = {15'd0, load_remaining, 7'd0, load_busy};
-      REG_PERF_READY_CYCLES: register_read_data = perf_ready_cycles;
-      REG_PERF_ISSUED: register_read_data = perf_issued;
-      REG_THREAD_ACTIVE: register_read_data = 32'(active);
-      REG_EVENT_BANK_CONFLICT: register_read_data = bank_conflict_count;
-      REG_EVENT_WRITE_THROUGH: register_read_data = write_through_count;
-      REG_EVENT_WAKE: register_read_data = wake_count;
-      default: register_read_data = 32'd0;
-    endcase
-  end
-
   logic [63:0] bank_word;
   logic [31:0] bank_read_data;
 
-  always_comb begin
-    case (bank_id)
-      3'd0: bank_word = coef0_read_data;
-      3'd1: bank_word = coef1_read_data;
-      3'd2: bank_word = state0_read_data;
-      3'd3: bank_word = state1_read_data;
-      default: bank_word = frame_read_data;
-    endcase
-  end
+  assign register_read_data = ({32{register_select[REG_THREAD_ENABLE]}} & 32'(thread_enable))
+                            | ({32{register_select[REG_FRAME_DONE]}} & 32'(frame_done))
+                            | ({32{register_select[REG_IRQ_ENABLE]}} & 32'(irq_enable))
+                            | ({32{register_select[REG_LOAD_CONTROL]}} & {8'd0, load_count, load_first, 6'd0, load_bank})
+                            | ({32{register_select[REG_LOAD_STATUS]}} & {15'd0, load_remaining, 7'd0, load_busy})
+                            | ({32{register_select[REG_PERF_READY_CYCLES]}} & perf_ready_cycles)
+                            | ({32{register_select[REG_PERF_ISSUED]}} & perf_issued)
+                            | ({32{register_select[REG_THREAD_ACTIVE]}} & 32'(active))
+                            | ({32{register_select[REG_EVENT_BANK_CONFLICT]}} & bank_conflict_count)
+                            | ({32{register_select[REG_EVENT_WRITE_THROUGH]}} & write_through_count)
+                            | ({32{register_select[REG_EVENT_WAKE]}} & wake_count);
 
-  assign bank_read_data = ops_hit ? ops_read_data : (bank_half ? bank_word[63:32] : bank_word[31:0]);
+  assign bank_word = ({64{bank_select[0]}} & coef0_read_data)
+                   | ({64{bank_select[1]}} & coef1_read_data)
+                   | ({64{bank_select[2]}} & state0_read_data)
+                   | ({64{bank_select[3]}} & state1_read_data)
+                   | ({64{bank_select[4]}} & frame_read_data);
+
+  assign bank_read_data = ops_select ? ops_read_data : (bank_half ? bank_word[63:32] : bank_word[31:0]);
 
   // HANDSHAKE
   // A request that falls before its access completes was dropped by a cfg
@@ -309,8 +314,7 @@ module core_regs #(
   assign bank_granted = |(bank_req & {frame_grant, state1_grant, state0_grant, coef1_grant, coef0_grant}) || (ops_req && ops_grant);
   // Op-list writes also run through the capture states, so that no finish
   // depends on a grant of the same cycle, which comes late from SEL.
-  assign finish = (state == ACCESS && !ops_hit && !(bank_hit && !request_write))
-               || state == BANK_CAPTURE;
+  assign finish = (state == ACCESS && direct) || state == BANK_CAPTURE;
   assign request_kept = request_sync && !dropped;
 
   always_ff @(posedge clk) begin
@@ -320,8 +324,8 @@ module core_regs #(
       ops_req <= 1'b0;
     end else begin
       if (state == ACCESS && !finish) begin
-        ops_req <= ops_hit;
-        bank_req <= ops_hit ? 5'd0 : 5'(1 << bank_id);
+        ops_req <= ops_select;
+        bank_req <= bank_select;
       end
       if (bank_granted) begin
         bank_req <= 5'd0;
@@ -338,8 +342,11 @@ module core_regs #(
         case (state)
           IDLE: begin
             if (request_sync) begin
-              state <= ACCESS;
+              state <= DECODE;
             end
+          end
+          DECODE: begin
+            state <= ACCESS;
           end
           ACCESS: begin
             state <= BANK_REQUEST;

@@ -67,7 +67,7 @@ module scheduler
   logic [THREADS-1:0] search;
   logic [THREADS-1:0] pick;
   logic [THREADS-1:0] after_last;
-  logic [THREADS-1:0] issued_history [HISTORY];
+  logic [THREADS-1:0] issued_history [HISTORY-1];  // after issue_select
   logic [THREADS-1:0] recent;  // issued in this or the last HISTORY cycles
   logic [DATA_BANKS-1:0] booked_next;  // slot c+1 holds a booked write
   logic [DATA_BANKS-1:0] booked_later;  // slot c+2 holds a booked write
@@ -245,21 +245,21 @@ module scheduler
 
   // ISSUE SPACING
   always_comb begin
-    recent = pick;
-    for (int stage = 0; stage < HISTORY; stage++) begin
+    recent = pick | issue_select;
+    for (int stage = 0; stage < HISTORY - 1; stage++) begin
       recent = recent | issued_history[stage];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < HISTORY; stage++) begin
+      for (int stage = 0; stage < HISTORY - 1; stage++) begin
         issued_history[stage] <= '0;
       end
       cooled <= '0;
     end else begin
-      issued_history[0] <= pick;
-      for (int stage = 1; stage < HISTORY; stage++) begin
+      issued_history[0] <= issue_select;
+      for (int stage = 1; stage < HISTORY - 1; stage++) begin
         issued_history[stage] <= issued_history[stage-1];
       end
       cooled <= ~recent;
