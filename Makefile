@@ -15,9 +15,10 @@ PLACE_INPUTS = flow/config.mk flow/scan_stitch.tcl flow/ties_place.tcl flow/plac
   flow/global_connect.tcl
 CTS_INPUTS = flow/config.mk flow/post_cts.tcl flow/place_groups.tcl constraints/galium_vdsp_func.sdc
 ROUTE_INPUTS = flow/config.mk flow/global_route.tcl flow/global_route_post.tcl
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/place_groups.tcl constraints/galium_vdsp_func.sdc
 FINAL_INPUTS = flow/config.mk
 
-.PHONY: all synth floorplan place cts route final pins ci-flow check-floorplan early clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco final pins ci-flow check-floorplan early clean-flow FORCE
 all: final
 
 FORCE:
@@ -40,7 +41,8 @@ $(STAMPS)/floorplan.in: $(FLOORPLAN_INPUTS) $(STAMPS)/synth.done
 $(STAMPS)/place.in: $(PLACE_INPUTS) $(STAMPS)/floorplan.done
 $(STAMPS)/cts.in: $(CTS_INPUTS) $(STAMPS)/place.done
 $(STAMPS)/route.in: $(ROUTE_INPUTS) $(STAMPS)/cts.done
-$(STAMPS)/final.in: $(FINAL_INPUTS) $(STAMPS)/route.done
+$(STAMPS)/eco.in: $(ECO_INPUTS) $(STAMPS)/route.done
+$(STAMPS)/final.in: $(FINAL_INPUTS) $(STAMPS)/eco.done
 
 # STAGES
 $(STAMPS)/synth.done: $(STAMPS)/synth.in
@@ -68,9 +70,19 @@ $(STAMPS)/route.done: $(STAMPS)/route.in
 	$(call content_stamp,$(STAMPS)/route.out,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc)
 	touch $@
 
+# The ECO repairs the routed database into the flow variant eco, where the
+# flow's finish stage then runs.
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp/eco
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.in
+	$(ORFS) FLOW_VARIANT=eco GALIUM_ROUTED_DB=$(RESULTS)/5_route.odb \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(call content_stamp,$(STAMPS)/eco.out,$(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc)
+	touch $@
+
 $(STAMPS)/final.done: $(STAMPS)/final.in
-	$(ORFS) do-finish do-gds
-	$(call content_stamp,$(STAMPS)/final.out,$(RESULTS)/6_final.odb $(RESULTS)/6_final.gds)
+	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(call content_stamp,$(STAMPS)/final.out,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds)
 	touch $@
 
 synth: $(STAMPS)/synth.done
@@ -78,6 +90,7 @@ floorplan: $(STAMPS)/floorplan.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 final: $(STAMPS)/final.done
 
 pins: flow/pins.tsv
@@ -109,18 +122,18 @@ OWN = build/own
 signoff: final
 	@status=0; \
 	signoff run signoff/galium_vdsp.toml --out $(SIGNOFF_FULL) || status=1; \
-	scripts/scan_shift_sim --work $(OWN)/scan $(RESULTS)/6_final.v || status=1; \
-	scripts/xprop_sim --work $(OWN)/xprop $(RESULTS)/1_2_yosys.v $(RESULTS)/6_final.v || status=1; \
+	scripts/scan_shift_sim --work $(OWN)/scan $(ECO_RESULTS)/6_final.v || status=1; \
+	scripts/xprop_sim --work $(OWN)/xprop $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.v || status=1; \
 	scripts/check_targets --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
-	  --database $(RESULTS)/6_final.odb --gds $(RESULTS)/6_final.gds || status=1; \
-	scripts/regfile_report --netlist $(RESULTS)/1_2_yosys.v --database $(RESULTS)/6_final.odb \
+	  --database $(ECO_RESULTS)/6_final.odb --gds $(ECO_RESULTS)/6_final.gds || status=1; \
+	scripts/regfile_report --netlist $(RESULTS)/1_2_yosys.v --database $(ECO_RESULTS)/6_final.odb \
 	  --spef $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef \
 	  --estimate-um2 $(REGFILE_ESTIMATE_UM2) --work $(OWN)/regfile --output $(OWN)/regfile_report.rst || status=1; \
 	exit $$status
 
 # Pictures of the latest layout for runs/.
 run-images: final
-	openroad -python -no_splash -exit runs/layout_images.py $(RESULTS)/6_final.odb \
+	openroad -python -no_splash -exit runs/layout_images.py $(ECO_RESULTS)/6_final.odb \
 	  --layout runs/layout.png --density runs/density.png
 
 # CONTINUOUS INTEGRATION

@@ -433,6 +433,10 @@ pipeline are these.
   grant follows SEL in the same cycle and goes only into a few registers.
 * Accumulate: the 40-bit add of the product to the thread's accumulator entry
   is the longest datapath stage.
+* Register-port reads: the selection of a core register or a bank's capture
+  register spans the die. The copied address is therefore decoded into
+  registered one-hot selects one cycle before the access. Decoded in the
+  access cycle, it missed setup by 1.1 ns after routing (run 12).
 
 The port budgets of the interface specification leave 4.18 ns for the input
 streams and ``m_axis_tready``, 4.4 ns for the stream outputs and 3.43 ns for
@@ -500,7 +504,7 @@ The outline is a 3:2 rectangle, sized at the floorplan from the synthesized
 area at 52% starting utilization, as OpenROAD's ``initialize_floorplan``
 counts it (cells and macros over the core). The script
 ``flow/floorplan_size.tcl`` derives the core from the netlist each time. For
-the netlist of flow run 12 (see runs/):
+the netlist at RTL freeze (flow run 13, see runs/):
 
 .. list-table::
    :header-rows: 1
@@ -508,13 +512,13 @@ the netlist of flow run 12 (see runs/):
    * - Quantity
      - Value
    * - Synthesized cell area
-     - 741,845 um2
+     - 742,583 um2
    * - Macro area (five 784.48 x 118.78 um, one 416.64 x 118.78 um)
      - 515,391 um2
    * - Core at 52%
-     - 1,909.44 x 1,266.30 um (2,417,924 um2)
+     - 1,910.40 x 1,266.30 um (2,419,140 um2)
    * - Die, with margins of 10.08 and 11.34 um
-     - 1,929.60 x 1,288.98 um
+     - 1,930.56 x 1,288.98 um
 
 The first estimate of the plan (0.60 mm2 of cells, a core of about
 1,790 x 1,200 um) was replaced by these figures (design review R10).

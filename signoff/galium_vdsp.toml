@@ -7,8 +7,8 @@ stage = "6_final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/galium_vdsp/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/galium_vdsp/base/$stage.odb"
-gds = "build/flow/results/ihp-sg13g2/galium_vdsp/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/galium_vdsp/eco/$stage.odb"
+gds = "build/flow/results/ihp-sg13g2/galium_vdsp/eco/6_final.gds"
 
 # MODES
 [[mode]]

@@ -1,0 +1,264 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(GALIUM_FLOW)/place_groups.tcl
+set_thread_count $::env(NUM_CORES)
+set spef_dir $::env(OBJECTS_DIR)
+
+# Extraction runs in a session of its own, because it rewrites the stored
+# wires, which the detailed router then reads as shorts and gaps on every
+# net. Sign-off times the slow corner with 12% more wire capacitance than the
+# extraction rules give and the fast corner with 12% less, so each corner's
+# SPEF is the extracted one with its capacitance unit scaled.
+proc extract_corners {name database} {
+  global spef_dir
+  set script [open $spef_dir/$name.tcl w]
+  puts $script "read_db $database"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $spef_dir/$name.spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $spef_dir/$name.tcl \
+    > $spef_dir/$name.log 2>@1
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $spef_dir/$name.spef > $spef_dir/${name}_$corner.spef
+    read_spef -corner $corner $spef_dir/${name}_$corner.spef
+  }
+}
+
+proc report_corners {title} {
+  puts "$title"
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "  %s: setup %.3f ns, hold %.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+  }
+  puts "  endpoints: [sta::endpoint_violation_count max] miss setup, [sta::endpoint_violation_count min] miss hold"
+  puts "  pins over limits: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance"
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "  clock pins: slowest edge %.3f ns at %s" $worst $worst_pin]
+}
+
+# LOAD
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(GALIUM_ROUTED_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# PARASITICS AND CONSTRAINTS
+# The constraints count the port budgets from the tree's mean arrival, so they
+# are read once the clock nets are annotated, and the SPEF again after them
+# for the port loads that they set.
+extract_corners routed $::env(GALIUM_ROUTED_DB)
+set ::clock_tree_built 1
+source $::env(GALIUM_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_dir/routed_$corner.spef
+}
+report_corners "Routed database, extracted"
+
+# SNAPSHOT
+# Each cell's master, place and nets before the edits, to find what they touched.
+proc cell_state {inst} {
+  set nets [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    expr {$net eq "NULL" ? "" : [$net getName]}
+  }]
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets
+}
+
+remove_fillers
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+
+# SLOW CLOCK BRANCHES
+# CTS put some leaf-level clock buffers on the far side of the state banks
+# from their sinks, and the routes round the macros reached 0.70 ns of slew
+# at register clock pins. The sinks of such a net that lie over 100 um from
+# its driver are grouped by place, and each group gets a buffer of the
+# driver's type at its centroid. A lone clock buffer is left alone, since a
+# buffer beside it only adds a stage.
+set clock_slew_limit 0.30
+set reach [expr {100 * [$block getDbUnitsPerMicron]}]
+set added 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver {}
+  set slowest 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+  }
+  if {$driver eq "" || $slowest <= $clock_slew_limit} continue
+  if {![string match clkbuf* [[$driver getInst] getName]]} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {![llength $far]} continue
+  foreach group [groups_by_place $far 8 [expr {20 * [$block getDbUnitsPerMicron]}]] {
+    set first [[lindex $group 0 2] getInst]
+    if {[llength $group] == 1 && ![[$first getMaster] isSequential]} continue
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] "clkbuf_eco_$added"]
+    set branch [odb::dbNet_create $block "clknet_eco_$added"]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    set sum_x 0
+    set sum_y 0
+    foreach pin $group {
+      lassign $pin x y iterm
+      $iterm disconnect
+      $iterm connect $branch
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    puts "Clock: [llength $group] sinks of [$net getName] driven by [$buffer getName]"
+    incr added
+  }
+}
+
+# TIMING REPAIR
+# No repair_design here. New and changed nets have no wires in this session,
+# so it sized its fanout and long-wire buffers as buf_1, and once routed they
+# missed setup on the core reset net and slew at SRAM data inputs.
+repair_timing_helper -setup -sequence unbuffer,sizeup,swap,buffer,clone,split
+
+# SRAM PINS
+# A few SRAM pins are over their limits, data outputs whose capture register
+# stands 200 um away and data inputs at the end of long nets. Each gets a
+# buffer outside the halo at its pin edge, placed after setup repair, which
+# would otherwise remove it again.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set step [expr {25 * [$block getDbUnitsPerMicron]}]
+set units [$block getDbUnitsPerMicron]
+set buffered {}
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+  if {"$inst_name/$pin_name" in $buffered} continue
+  lappend buffered $inst_name/$pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set box [$inst getBBox]
+  set y [expr {2 * $y < [$box yMin] + [$box yMax] ? $y - $step : $y + $step}]
+  set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  set names [list -buffer_name sram_pin_buffer_[llength $buffered] -net_name sram_pin_net_[llength $buffered]]
+  if {[$iterm isOutputSignal]} {
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $inst_name/$pin_name]] \
+      -location $location {*}$names
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $inst_name/$pin_name] -location $location {*}$names
+  }
+  puts "SRAM pin: $inst_name/$pin_name buffered"
+}
+
+repair_timing_helper -hold
+report_corners "After repair, new and changed nets without wires"
+
+# LEGALIZATION
+# Only new and resized cells move. The others stay where they were routed.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# REROUTING
+# Nets whose pins were changed, moved or resized lose their wires, and the
+# detailed router draws them again along the new global routes.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [cell_state $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+
+# The detailed router misreads a stored wire that turns at a point with an
+# extension, as a diagonal (DRT-1010), and stops. Nets with such points are
+# routed again as well.
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  $decoder begin $wire
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code == $odb::dbWireDecoder_POINT_EXT} {
+      dict set touched [$net getName] $net
+      break
+    }
+  }
+}
+
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+log_cmd detailed_route {*}$route_args
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas] && $rounds < 2} {
+  repair_antennas
+  log_cmd detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# FILL
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+# RESULT
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+extract_corners eco $::env(RESULTS_DIR)/5_route.odb
+report_corners "ECO result, extracted"
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -violators
