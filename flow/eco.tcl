@@ -141,6 +141,10 @@ foreach net [$block getNets] {
 # No repair_design here. New and changed nets have no wires in this session,
 # so it sized its fanout and long-wire buffers as buf_1, and once routed they
 # missed setup on the core reset net and slew at SRAM data inputs.
+# The wires of the repaired nets cost about 0.05 ns once routed (run 13 went
+# from +0.006 ns before routing to -0.046 ns after), so setup is repaired to
+# 0.1 ns of slack.
+set ::env(SETUP_SLACK_MARGIN) 0.1
 repair_timing_helper -setup -sequence unbuffer,sizeup,swap,buffer,clone,split
 
 # SRAM PINS
