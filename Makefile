@@ -114,7 +114,7 @@ clean-flow:
 # SIGN-OFF
 # The register file's synthesized area at RTL freeze, THREADS = 8, which its
 # report holds the layout against.
-REGFILE_ESTIMATE_UM2 = 228564
+REGFILE_ESTIMATE_UM2 = 227116
 SIGNOFF_FULL = build/signoff/full
 OWN = build/own
 

@@ -8,9 +8,9 @@ earlier run's database. Timing figures are at the slow corner (1.08 V,
 125 C) with the specification's 220 ps setup uncertainty and 5% derates:
 ideal clocks and placement parasitics up to placement, the built tree and
 placement parasitics after the tree, global-route parasitics after global
-routing, and sign-off's extracted parasitics for run 12. The SRAM figures
-rest on the kit's slow and fast Liberty views of the macros, not on
-typical-only models.
+routing, and sign-off's extracted parasitics for runs 12 and 13 and their
+ECO runs. The SRAM figures rest on the kit's slow and fast Liberty views of
+the macros, not on typical-only models.
 
 Run table
 ---------
@@ -203,9 +203,41 @@ A dash marks a figure that the run did not reach.
      - 0
      - 1,016,287
      - 47,335
+   * - 13
+     - RTL freeze: register-port decode a cycle early, arrays and state
+       machines keep their RTL names
+     - GDS and sign-off
+     - -0.567
+     - -9.70
+     - 2,534
+     - 0
+     - 0
+     - 1,014,001
+     - 47,687
+   * - 13a
+     - ECO stage on run 13's routed database
+     - GDS and sign-off
+     - -0.046
+     - -0.155
+     - 2,544
+     - -
+     - 0
+     - 1,014,997
+     - 47,714
+   * - 13b
+     - ECO repairs setup to 0.1 ns of slack
+     - GDS and sign-off
+     - -0.021
+     - -0.021
+     - 2,544
+     - -
+     - 0
+     - 1,015,003
+     - 47,714
 
-Run 12's WNS and TNS are sign-off's, at the slow corner with extracted
-parasitics at maximum RC. Its detailed routing went from 27,680 violations
+The WNS and TNS of runs 12 and 13 are sign-off's, at the slow corner with
+extracted parasitics at maximum RC. Runs 13a and 13b start from run 13's
+routed database, so they have no global routing of their own. Its detailed routing went from 27,680 violations
 after its first pass to 7,303 after its second and to none after its last,
 with no signal wire on TopMetal1 or TopMetal2 (428,983 vias). The sign-off
 run passed DRC, LVS, routing, antenna, crossings, equivalence and the
@@ -224,9 +256,11 @@ Records
 - ``run10_global_route.rst``: clock fanout and hold at global routing
   (runs 10 and 11).
 - ``run12_route.rst``: routing, the sign-off run and what it found.
+- ``run13_freeze.rst``: the RTL-freeze run, the ECO stage and their sign-off
+  runs.
 
-``layout.png`` and ``density.png`` show run 12's final layout (cells
+``layout.png`` and ``density.png`` show run 13b's final layout (cells
 coloured by unit, clock buffers dark, and cell area over free area in 20 um
 bins), made by ``runs/layout_images.py`` with ``make run-images``.
-``signoff.csv`` holds the figures of run 12's sign-off run, written by
-``signoff run --record``.
+``signoff.csv`` holds the figures of run 13b, written by ``signoff run
+--record``.

@@ -8,33 +8,43 @@ with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-**The design is not signed off.** Run 12 reached GDS, and the whole sign-off run on it gave
-SIGNOFF FAIL. DRC, LVS, routing, antennas, equivalence, crossings, the gate-level runs, power, IR
-drop and the grid pass. Setup (-1.098 ns, slow corner), hold at the port input registers
-(-0.132 ns, fast corner), clock-pin slew at three pins, SRAM pin slew and capacitance, and the
-RTL-to-layout comparison miss. Each miss is listed with its figure in signoff/pending, and
-runs/run12_route.rst gives the causes. The design also places at about 41,600 cells, and about
-47,300 after the clock tree and repair, against the requirement's 31,000 (runs/run07_synthesis.rst).
+**The design is not signed off.** Run 13b (RTL freeze, routed, with the ECO stage) reached GDS,
+and its whole sign-off run gave SIGNOFF FAIL. Setup misses by 0.021 ns at two endpoints of one
+22-gate path from a bank port's arbitration through SEL to the register port's grant input. One SRAM
+data output is at 64.32 fF against its 64 fF. Hold, clock-pin slew, the RTL-to-layout comparison,
+DRC, LVS, routing, antennas, equivalence, crossings, the gate-level runs, power, IR drop, the grid
+and the project's own scripts pass. The run also failed on rows of run 12 that were still in its
+pending list. Each miss is listed with its figure in signoff/pending, and the run 13 record in runs/ gives
+the causes. The design also places at about 41,900 cells, and about 47,700 after the clock tree and
+repair, against the requirement's 31,000 (run 7's record in runs/).
 
 ## Targets and results
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | -1.098 ns signed off after routing (-0.01 ns placed) | run 12 sign-off |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | -0.021 ns signed off after routing and the ECO (0.00 ns placed) | run 13b sign-off |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 | bench `workload` |
 | Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 | bench `workload` |
-| Starting utilization | 52% | 52.00% | CI flow run 12, floorplan check |
-| Placed cells | about 31,000 | 41,566 after placement (39,593 synthesized); 49,520 after the tree and hold repair | CI flow run 12; run 11 |
-| Hold, slow and fast | 50 ps uncertainty | -0.089 ns slow, -0.132 ns fast | run 12 sign-off |
-| Hold buffers | under 8% of cell area | 4.0% (2,496 buffers) | run 12, check_targets |
-| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; the early check passes | CI early check |
-| Static IR drop | 3% per rail | passes (ir check) | run 12 sign-off |
-| Register-file read | one cycle with write-through | one cycle by design; placed setup slack 0.72 ns (estimate) | regfile report on placement |
+| Starting utilization | 52% | 52.00% | run 13, check_targets |
+| Placed cells | about 31,000 | 41,947 after placement (39,951 synthesized); 47,714 after the tree, repair and the ECO | run 13, run 13b |
+| Hold, slow and fast | 50 ps uncertainty | passes at every corner, worst +0.052 ns | run 13b sign-off |
+| Hold buffers | under 8% of cell area | 4.09% (2,544 buffers) | run 13b, check_targets |
+| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; sdc and constrained pass | run 13b sign-off |
+| Static IR drop | 3% per rail | 0.09% on VDD, 0.19% on VSS, fed at the TopMetal1 supply pins | run 13b sign-off |
+| Register-file read | one cycle with write-through | one cycle by design; worst setup slack +0.117 ns (write port 1), worst hold +0.176 ns | run 13b regfile report |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design | specification |
 | Line and branch coverage | 90% each | 100% and 100% | `signoff --only coverage` |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `signoff --only mutants` |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` |
 
 The bench figures come from the sign-off command's bench check on the RTL (`make function`).
+
+## RTL freeze
+
+The RTL is frozen at commit d6aaeaa, at `THREADS` = 8. Its synthesized cell area is 742,583 um2
+(39,951 cells) and the six SRAMs take 515,391 um2. At 52% starting utilization in a 3:2 rectangle
+that gives a core of 1,910.40 x 1,266.30 um and an outline of 1,930.56 x 1,288.98 um, with the
+margins given in the specification's Floorplan section. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 ## Using the repository
 
@@ -45,8 +55,9 @@ The test command, run by CI, is:
 It runs the model's self-test, checks that the committed test cases are what the generator
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the
 flow through global and detailed placement, checks the floorplan, and runs the sign-off
-command's early check on the placed database. `make signoff` rebuilds every stage to GDS and runs
-the whole sign-off and the project's own checks; it takes hours.
+command's early check on the placed database. `make signoff` rebuilds every stage to GDS, the
+ECO stage on the routed database included, and runs the whole sign-off and the project's own
+checks. It takes about two and a half hours on eight threads.
 
 The project needs the tools installed on this machine: Yosys with read_slang, OpenROAD and
 OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout with its
