@@ -141,10 +141,10 @@ foreach net [$block getNets] {
 # No repair_design here. New and changed nets have no wires in this session,
 # so it sized its fanout and long-wire buffers as buf_1, and once routed they
 # missed setup on the core reset net and slew at SRAM data inputs.
-# The wires of the repaired nets cost about 0.05 ns once routed (run 13 went
-# from +0.006 ns before routing to -0.046 ns after), so setup is repaired to
-# 0.1 ns of slack.
-set ::env(SETUP_SLACK_MARGIN) 0.1
+# The wires of the repaired nets cost 0.05 to 0.11 ns once routed (runs 13a
+# and 13b went from +0.006 and +0.093 ns before routing to -0.046 and
+# -0.021 ns after), so setup is repaired to 0.2 ns of slack.
+set ::env(SETUP_SLACK_MARGIN) 0.2
 repair_timing_helper -setup -sequence unbuffer,sizeup,swap,buffer,clone,split
 
 # SRAM PINS
