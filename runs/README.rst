@@ -234,9 +234,19 @@ A dash marks a figure that the run did not reach.
      - 0
      - 1,015,003
      - 47,714
+   * - 13c
+     - ECO repairs setup to 0.2 ns of slack
+     - GDS and sign-off
+     - +0.028
+     - 0
+     - 2,544
+     - -
+     - 0
+     - 1,015,066
+     - 47,714
 
-The WNS and TNS of runs 12 and 13 are sign-off's, at the slow corner with
-extracted parasitics at maximum RC. Runs 13a and 13b start from run 13's
+The WNS and TNS of runs 12 and 13 and of the ECO runs are sign-off's, at the slow corner with
+extracted parasitics at maximum RC. Runs 13a to 13c start from run 13's
 routed database, so they have no global routing of their own. Its detailed routing went from 27,680 violations
 after its first pass to 7,303 after its second and to none after its last,
 with no signal wire on TopMetal1 or TopMetal2 (428,983 vias). The sign-off
@@ -259,8 +269,8 @@ Records
 - ``run13_freeze.rst``: the RTL-freeze run, the ECO stage and their sign-off
   runs.
 
-``layout.png`` and ``density.png`` show run 13b's final layout (cells
+``layout.png`` and ``density.png`` show run 13c's final layout (cells
 coloured by unit, clock buffers dark, and cell area over free area in 20 um
 bins), made by ``runs/layout_images.py`` with ``make run-images``.
-``signoff.csv`` holds the figures of run 13b, written by ``signoff run
+``signoff.csv`` holds the figures of run 13c, written by ``signoff run
 --record``.

@@ -3,7 +3,7 @@ Run 13: RTL freeze, ECO stage and two more sign-off runs
 
 Run 13 is the first run at the RTL that we freeze. It took the fixes that
 run 12's sign-off asked for from a clean checkout to GDS and a whole
-``make signoff``. Runs 13a and 13b then added the ECO stage on run 13's
+``make signoff``. Runs 13a to 13c then added the ECO stage on run 13's
 routed database. Stages up to routing were reused from run 13, since their
 inputs had not changed.
 
@@ -185,8 +185,8 @@ The whole run passed DRC, LVS, antennas, routing, the ``rtl`` comparison,
 equivalence, crossings, the gate-level runs, hold at every corner, clock
 slew, power, IR drop (0.09% on VDD and 0.19% on VSS) and the grid. Its
 verdict was SIGNOFF FAIL. Apart from the two misses above, it failed only on
-run 12's rows, which were still in its pending list. ``signoff/pending`` now
-holds exactly the misses of run 13b. Our own scripts all passed:
+run 12's rows, which were still in its pending list. Our own scripts all
+passed:
 
 - ``scan_shift_sim``: 9 chains and 7,685 scan flops;
 - ``xprop_sim``: the 8 control outputs known after reset in both netlists;
@@ -196,9 +196,6 @@ holds exactly the misses of run 13b. Our own scripts all passed:
   hold slack +0.176 ns (read port 0 data, fast corner). The layout area is
   269,464 um2 against the synthesized 227,116 um2.
 
-``runs/signoff.csv`` was written from this layout by ``signoff run --only
-bench,size,placement,routing,power,slack,exceptions --record``.
-
 .. list-table::
    :header-rows: 1
 
@@ -206,23 +203,29 @@ bench,size,placement,routing,power,slack,exceptions --record``.
      - Run 13
      - Run 13a
      - Run 13b
+     - Run 13c
    * - Setup, slow corner (ns)
      - -0.567
      - -0.046
      - -0.021
+     - +0.028
    * - Failing setup endpoints
      - 67
      - 11
      - 2
+     - 0
    * - Hold, worst corner (ns)
      - -0.013
+     - +0.052
      - +0.052
      - +0.052
    * - Clock-pin slew over 150 ps
      - 5 pins
      - none
      - none
+     - none
    * - SRAM pins over capacitance
+     - 1
      - 1
      - 1
      - 1
@@ -230,9 +233,42 @@ bench,size,placement,routing,power,slack,exceptions --record``.
      - 47,687 / 1,014,001
      - 47,714 / 1,014,997
      - 47,714 / 1,015,003
+     - 47,714 / 1,015,066
+
+Run 13c: setup margin of 0.2 ns
+--------------------------------
+
+Run 13b's repairs lost 0.11 ns once routed, so run 13c repairs setup to
+0.2 ns of slack. ``make signoff NUM_CORES=8`` ran from a clean checkout at
+that commit, again with run 13's build folder. The stage resized 38 cells,
+swapped 14 pins and added 10 hold buffers and 17 clock buffers. Its repair
+reached +0.183 ns before routing and +0.028 ns after it. Sign-off agreed:
+
+.. code-block:: text
+
+   pass setup/func/slow_1p08V_125C: 0.028496 ns (at least 0), u_frame_buffer/starving[1]$_SDFF_PP0_/Q
+        to u_core_regs/state[1]$_SDFFE_PN0P_/D
+   pass hold/func/fast_1p32V_m40C: 0.05231 ns (at least 0), u_frame_buffer/access_data[42]$_SDFFCE_PP0P_/Q
+        to u_frame_buffer/u_sram/u_macro/A_DIN[42]
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_state_bank0/u_sram/u_macro/A_DOUT[2] 64.34 fF (at most 64)
+
+The SRAM data output is the only miss left, and ``signoff/pending`` lists
+it. The run's verdict was SIGNOFF FAIL because its pending list still held
+run 13b's setup row, which nothing failed under. DRC, LVS, the ``rtl``
+comparison and every other check passed. Our own scripts passed too: scan
+shift through 9 chains, the four-state run, hold buffers at 4.09% of cell
+area, and the register-file report. That report's worst setup slack is
++0.165 ns (write port 1) and its worst hold slack +0.177 ns (read port 0
+data, fast corner).
+``runs/signoff.csv`` was written from this layout by ``signoff run --only
+bench,size,placement,routing,power,slack,exceptions --record``.
+
+The setup path above keeps 28 ps. Registering the grant in ``core_regs``
+would give it a cycle, should later changes take those picoseconds.
 
 Not done in these runs:
 
-- a run whose every stage was built at the ECO commit;
-- the regfile estimate, which was updated to the freeze netlist's
-  227,116 um2 after run 13b (run 13b's report used 228,564 um2).
+- a run whose every stage was built at the ECO commits;
+- the regfile estimate was set to the freeze netlist's 227,116 um2 after
+  run 13b, so run 13b's report used run 12's 228,564 um2 and run 13c's the
+  new figure.

@@ -8,30 +8,30 @@ with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-**The design is not signed off.** Run 13b (RTL freeze, routed, with the ECO stage) reached GDS,
-and its whole sign-off run gave SIGNOFF FAIL. Setup misses by 0.021 ns at two endpoints of one
-22-gate path from a bank port's arbitration through SEL to the register port's grant input. One SRAM
-data output is at 64.32 fF against its 64 fF. Hold, clock-pin slew, the RTL-to-layout comparison,
-DRC, LVS, routing, antennas, equivalence, crossings, the gate-level runs, power, IR drop, the grid
-and the project's own scripts pass. The run also failed on rows of run 12 that were still in its
-pending list. Each miss is listed with its figure in signoff/pending, and the run 13 record in runs/ gives
-the causes. The design also places at about 41,900 cells, and about 47,700 after the clock tree and
-repair, against the requirement's 31,000 (run 7's record in runs/).
+**The design is not signed off.** Run 13c (RTL freeze, routed, with the ECO stage) reached GDS,
+and its whole sign-off run left one miss. One SRAM data output is at 64.34 fF against its 64 fF,
+with its antenna diode counted. Setup (+0.028 ns at the slow corner), hold, clock-pin slew, the
+RTL-to-layout comparison, DRC, LVS, routing, antennas, equivalence, crossings, the gate-level
+runs, power, IR drop, the grid and the project's own scripts pass. The run's verdict was SIGNOFF
+FAIL only because its pending list still held a setup row that nothing failed under. The miss is listed
+with its figure in signoff/pending, and the run 13 record in runs/ gives its cause. The design also
+places at about 41,900 cells, and about 47,700 after the clock tree and repair, against the
+requirement's 31,000 (run 7's record in runs/).
 
 ## Targets and results
 
 | Item | Target | Result | Run |
 |---|---|---|---|
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | -0.021 ns signed off after routing and the ECO (0.00 ns placed) | run 13b sign-off |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.028 ns signed off after routing and the ECO (0.00 ns placed) | run 13c sign-off |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 | bench `workload` |
 | Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 | bench `workload` |
 | Starting utilization | 52% | 52.00% | run 13, check_targets |
-| Placed cells | about 31,000 | 41,947 after placement (39,951 synthesized); 47,714 after the tree, repair and the ECO | run 13, run 13b |
-| Hold, slow and fast | 50 ps uncertainty | passes at every corner, worst +0.052 ns | run 13b sign-off |
-| Hold buffers | under 8% of cell area | 4.09% (2,544 buffers) | run 13b, check_targets |
-| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; sdc and constrained pass | run 13b sign-off |
-| Static IR drop | 3% per rail | 0.09% on VDD, 0.19% on VSS, fed at the TopMetal1 supply pins | run 13b sign-off |
-| Register-file read | one cycle with write-through | one cycle by design; worst setup slack +0.117 ns (write port 1), worst hold +0.176 ns | run 13b regfile report |
+| Placed cells | about 31,000 | 41,947 after placement (39,951 synthesized); 47,714 after the tree, repair and the ECO | run 13, run 13c |
+| Hold, slow and fast | 50 ps uncertainty | passes at every corner, worst +0.052 ns | run 13c sign-off |
+| Hold buffers | under 8% of cell area | 4.09% (2,544 buffers) | run 13c, check_targets |
+| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; sdc and constrained pass | run 13c sign-off |
+| Static IR drop | 3% per rail | 0.09% on VDD, 0.19% on VSS, fed at the TopMetal1 supply pins | run 13c sign-off |
+| Register-file read | one cycle with write-through | one cycle by design; worst setup slack +0.165 ns (write port 1), worst hold +0.177 ns | run 13c regfile report |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design | specification |
 | Line and branch coverage | 90% each | 100% and 100% | `signoff --only coverage` |
 | Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 20 of 20 | `signoff --only mutants` |
