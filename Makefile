@@ -160,3 +160,6 @@ cases-check:
 # by scripts/check_views. They take the sign-off parasitics, so they follow
 # make signoff.
 include flow/views.mk
+
+# RELEASE 1.1
+include eco/eco.mk

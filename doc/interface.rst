@@ -231,8 +231,10 @@ The block handles each frame as follows.
 * A frame of bands 6 to 15 (``THREADS`` to 15), which have no thread, is
   accepted and discarded through its TLAST beat. Its beats are taken at the
   usual rate, whatever their number, and none of them is written into the
-  frame buffer. No thread wakes, no output frame follows, and no status bit,
-  counter or interrupt records the frame. It never stops the stream.
+  frame buffer. No thread wakes, no output frame follows, and no status bit or
+  interrupt records the frame. Release 1.1 counts it in
+  ``EVENT_FRAME_DISCARDED``, and release 1.0 records it nowhere. It never
+  stops the stream.
 * A frame whose thread is disabled in ``THREAD_ENABLE`` when its first beat is
   taken is handled in the same way.
 * A frame whose TLAST comes on any beat other than the fourth is accepted and
@@ -325,8 +327,9 @@ writes and are acknowledged normally.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x47560106
-     - 0x47560100 + ``THREADS``
+     - 0x47560206
+     - Bits 31:16 0x4756, bits 15:8 the revision (1 in release 1.0, 2 from
+       release 1.1), bits 7:0 ``THREADS``. Release 1.0 reads 0x47560106
    * - 0x0001
      - ``STATUS``
      - RO
@@ -336,7 +339,7 @@ writes and are acknowledged normally.
      - ``CONTROL``
      - WO
      - 
-     - Bit 0: writing 1 clears both performance counters and the three event
+     - Bit 0: writing 1 clears both performance counters and the event
        counters. Reads 0
    * - 0x0101
      - ``THREAD_ENABLE``
@@ -400,6 +403,11 @@ writes and are acknowledged normally.
      - RO
      - 0
      - Thread wake-ups
+   * - 0x010C
+     - ``EVENT_FRAME_DISCARDED``
+     - RO
+     - 0
+     - Input frames discarded, from release 1.1. Release 1.0 reads 0 here
    * - 0x1000 to 0x10FF
      - ``OP_LIST``
      - RW
@@ -413,8 +421,23 @@ writes and are acknowledged normally.
        word x 2 + half. Banks 0 to 4: coefficient banks 0 and 1, state banks 0
        and 1, frame buffer
 
-A thread is active from its wake-up until its EOF operation issues. All five
-counters are 32 bits wide and wrap. ``THREAD_ENABLE``, ``FRAME_DONE``,
+A thread is active from its wake-up until its EOF operation issues. The
+counters (five in release 1.0, six from release 1.1) are 32 bits wide and
+wrap. Each counts its event one ``clk_core`` edge after the event, and a
+clearing write of ``CONTROL`` sets all of them to 0 at one ``clk_core`` edge.
+An event at that edge or later is counted after the clear, and an event before
+it is cleared with the rest. A crossing read loads the value that it returns
+at one ``clk_core`` edge before the acknowledge rises, and ``cfg_rdata`` then
+holds that value while ``cfg_ack`` is high, however the counter moves.
+
+``EVENT_FRAME_DISCARDED`` counts every frame that the input stream discards
+(band ``THREADS`` to 15, a disabled thread, TLAST on a beat other than the
+fourth). A frame is counted once, at the edge at which its TLAST beat leaves
+the head of the input FIFO, whatever its band and length and however long it
+waited there, also when its band was enabled while it waited and disabled
+before it left. A core reset that cuts a frame makes the rest of it a new
+frame that ends without a fourth beat (see Resets), so the rest is counted as
+one discarded frame. A valid frame is never counted. ``THREAD_ENABLE``, ``FRAME_DONE``,
 ``IRQ_ENABLE`` and ``THREAD_ACTIVE`` have one bit a thread, bits 5:0
 (``THREADS`` bits). Their bits 31:6 read 0, and writes to them are ignored.
 

@@ -89,7 +89,7 @@ figure = "bench_frame_set_cycles"
 max = 1400
 
 # OUTLINE
-# 3:2 outline at 52% starting utilization, fixed at RTL freeze (1,930.56 x 1,288.98 um at THREADS = 8); an upper bound until the freeze at THREADS = 6
+# 3:2 outline at 52% starting utilization, fixed at the RTL freeze at THREADS = 6: 1,858.56 x 1,239.84 um
 [[goal]]
 figure = "die_area_um2"
-max = 2488500
+max = 2304400
