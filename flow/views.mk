@@ -9,8 +9,11 @@ SIGNOFF_FULL ?= build/signoff/full
 VIEWS ?= build/views
 VIEWS_WORK ?= build/views_work
 VIEWS_TOP = galium_vdsp
-VIEWS_DATABASE = $(ECO_RESULTS)/6_final.odb
-VIEWS_PARASITICS = $(SIGNOFF_FULL)/parasitics
+VIEWS_DATABASE ?= $(ECO_RESULTS)/6_final.odb
+VIEWS_PARASITICS ?= $(SIGNOFF_FULL)/parasitics
+# The layout is the one written beside the database, so another release's
+# views take its own GDS when VIEWS_DATABASE alone is set.
+VIEWS_GDS = $(VIEWS_DATABASE:.odb=.gds)
 VIEWS_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 VIEWS_MODES = func shift
 VIEWS_OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_CORES)
@@ -32,7 +35,7 @@ VIEWS_FILES = $(VIEWS)/$(VIEWS_TOP).gds $(VIEWS)/$(VIEWS_TOP).lef \
 views: $(VIEWS_FILES)
 
 # LAYOUT
-$(VIEWS)/$(VIEWS_TOP).gds: $(ECO_RESULTS)/6_final.gds
+$(VIEWS)/$(VIEWS_TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -81,4 +84,4 @@ $(VIEWS)/$(VIEWS_TOP)_%.sdc: constraints/galium_vdsp_%.sdc $(VIEWS_DATABASE) \
 # READ-BACK CHECK
 check-views: views
 	FLOW_HOME=$(FLOW_HOME) scripts/check_views --views $(VIEWS) --database $(VIEWS_DATABASE) \
-	  --work $(VIEWS_WORK)/check
+	  --work $(VIEWS_WORK)/check --threads $(NUM_CORES)

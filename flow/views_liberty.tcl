@@ -45,3 +45,21 @@ read_sdc $::env(VIEWS_MODEL_SDC)
 # MODEL
 write_timing_model -library_name [$block getName]_$::env(VIEWS_CORNER) -cell_name [$block getName] \
   $::env(VIEWS_LIBERTY)
+
+# AREA
+# write_timing_model gives the sum of the cell areas, fill included. A chip's
+# area roll-up needs the block's footprint, so the model takes the outline's
+# area, which is the LEF's SIZE.
+set die [$block getDieArea]
+set dbu [$block getDefUnits]
+set outline [format %.6f [expr {double([$die dx]) * [$die dy] / ($dbu * $dbu)}]]
+set model [open $::env(VIEWS_LIBERTY)]
+set text [read $model]
+close $model
+if {[regsub -all -line {^(\s*area\s*:\s*)[-+0-9.eE]+\s*;?\s*$} $text "\\1$outline;" text] != 1} {
+  error "$::env(VIEWS_LIBERTY) must hold exactly one area"
+}
+set model [open $::env(VIEWS_LIBERTY) w]
+puts -nonewline $model $text
+close $model
+puts "area $outline um2"
