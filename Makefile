@@ -118,8 +118,10 @@ REGFILE_ESTIMATE_UM2 = 170040
 SIGNOFF_FULL = build/signoff/full
 OWN = build/own
 
-.PHONY: signoff run-images
-signoff: final
+.PHONY: signoff signoff-release run-images
+signoff: signoff-release signoff-discard
+
+signoff-release: final
 	@status=0; \
 	signoff run signoff/galium_vdsp.toml --out $(SIGNOFF_FULL) || status=1; \
 	scripts/scan_shift_sim --work $(OWN)/scan $(ECO_RESULTS)/6_final.v || status=1; \
@@ -141,7 +143,7 @@ SIGNOFF_OUT = build/signoff
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci function model-test cases-check
-ci: model-test cases-check function ci-flow early
+ci: model-test cases-check function function-discard ci-flow early
 
 function:
 	signoff run signoff/galium_vdsp.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function

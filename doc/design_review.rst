@@ -284,3 +284,92 @@ below are the runs at ``THREADS`` = 6.
        size.
      - The integration notes, Bands; the specification, Size, filled from the
        final run at ``THREADS`` = 6
+
+Release 1.1: discarded-frame counter
+------------------------------------
+
+Release 1.1 adds ``EVENT_FRAME_DISCARDED`` as a functional ECO on release
+1.0's signed-off database. One reviewer with no part in the plan read the
+requirements, the plan's ECO section and the built design (interface
+specification, ``stream_in``, ``core_regs``, ``cfg_port``, the scan stitching
+and the run records) and worked cases through them. Rows E1 to E7 keep what
+was shown. The bench runs named below are those of the patched copy of the
+RTL and bench that ``eco/`` makes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The rest of a frame cut by a core reset was to be left out of the
+       count. Two beats of a band's frame are taken, the core is reset, and
+       the source sends beats 3 and 4. ``stream_in`` takes beat 3 as a new
+       frame's first beat and the TLAST beat ends a two-beat frame, so the
+       counter reads 1 where the plan said 0.
+     - serious
+     - The rest is counted as ``stream_in`` sees it, as one short frame. The
+       interface specification says so.
+     - ``reset_core`` run, which reads 1 after the cut frame's rest
+   * - E2
+     - A frame that waited at the FIFO head can still be discarded. Band 0's
+       slots are full under back-pressure, its next frame waits at the head,
+       and the host clears its ``THREAD_ENABLE`` bit, so the frame is dropped
+       through TLAST. A short frame of an enabled band that waited is dropped
+       too. The plan did not count a waiting frame.
+     - serious
+     - The event is the TLAST beat leaving the head, whatever the frame
+       waited for.
+     - ``discard`` run, with a frame that waits at the head and is then
+       disabled and a short frame that waits, each counted once
+   * - E3
+     - An OR of the count at the D pin of ``cross_read_data`` corrupts the
+       held word. The kit has no enable flop, so the register holds through
+       a multiplexer at D, and ``request_address`` keeps 0x010C after the
+       access. The held word becomes Q OR count and changes while
+       ``clk_cfg`` samples it.
+     - serious
+     - The term joins the register read selection ahead of the load and hold
+       multiplexer, with a registered select of 0x010C decoded like the
+       other selects (``register_select[12]``).
+     - ``regport`` and ``discard`` runs, which read the counter while frames
+       are being discarded and check that ``cfg_rdata`` holds one value while
+       ``cfg_ack`` is high; sign-off's crossings and equivalence on the ECO
+       database
+   * - E4
+     - ``ID`` is answered by ``cfg_port`` on ``clk_cfg`` and never passes
+       ``cross_read_data``, and 0x47560106 to 0x47560206 clears bit 8 as well
+       as setting bit 9, which an added OR cannot do.
+     - moderate
+     - The ECO changes the ID terms at ``cfg_port``'s read data on the west
+       corridor, bit 8 through an AND with the inverted ID read and bit 9
+       through an OR.
+     - ``regport`` run, which reads 0x47560206; sign-off's equivalence
+   * - E5
+     - The scan chain that ends nearest the new flops can be chain 8, which
+       shifts on ``clk_cfg``. The chains are not within a few flops of each
+       other either.
+     - moderate
+     - The new flops join a ``clk_core`` chain between two flops next to
+       where they are placed, so no chain end moves.
+     - The scan shift simulation on the ECO's netlist; the chain table in
+       the integration notes
+   * - E6
+     - The other counters count a registered copy of their event, so an
+       unregistered event would be lost in the clearing cycle where they
+       keep it. The event also needs the FIFO pop, which depends on the
+       frame-buffer grant.
+     - minor
+     - One event flop in the ``stream_in`` area, counted like the others.
+     - ``discard`` run's clear during discarded frames; the ECO's setup at
+       sign-off
+   * - E7
+     - The bench already has twelve runs, the most that sign-off accepts.
+     - minor
+     - The counter's checks go into the ``discard``, ``reset_core`` and
+       ``regport`` runs.
+     - Every bench run on the patched RTL

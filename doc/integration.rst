@@ -44,8 +44,10 @@ database, the sign-off SPEF of their corner and the functional SDC, one
 session a corner, with the SDC's driving cells and loads taken out so that
 the chip's own are not counted twice. They hold the setup and hold of every
 input to ``clk_core`` or ``clk_cfg``, the clock-to-output of every output,
-the pin capacitances, the clock pins' insertion delay and the area. They
-leave out the following.
+the pin capacitances, the clock pins' insertion delay and the block's area.
+The area is the outline's (1,858.56 x 1,239.84 um, 2,304,317.03 um2), not the
+cell area, and ``make check-views`` holds it to the LEF. The models leave out
+the following.
 
 * Scan shift. ``scan_en`` and ``test_mode`` are held at 0, so they have no
   arcs, and ``scan_in`` and ``scan_out`` carry only their functional timing.
@@ -68,6 +70,13 @@ leave out the following.
 ``make check-views`` compares each model with flat timing of the netlist and
 SPEF at the ports and passes within 20 ps (run 13c's database: setup and
 hold within 0.1 ps, clock-to-output within 11.7 ps).
+
+The same target tries the LEF as a chip router sees it. It places the LEF as
+the only macro of a test die, runs a net from each signal pin to an IO pin
+on the facing die edge, and routes them on Metal1 to Metal5 with the
+platform's tracks. It fails on a pin without an access point, a net left
+open and any router violation. On run 15's LEF every pin has an access point
+and the 284 nets route with no violation.
 
 Outline
 -------
@@ -149,6 +158,11 @@ Metal2, 0.42 um on Metal3) that fits, up to 4.8 um. The exact positions are in
 the LEF. The full pin order is given in the interface specification, Pin
 placement.
 
+The pins lie on the block's own track grid (0.48 um on Metal2, 0.42 um on
+Metal3), which is not the platform's default grid. With the platform's
+tracks, 245 of the 284 pins have no track through their centre, and the
+router reaches them with a short jog off the track.
+
 Supply pins and the chip's grid
 -------------------------------
 
@@ -174,8 +188,8 @@ TopMetal2
 ---------
 
 Nothing of the block is drawn on TopMetal2, and the layer belongs to the chip
-over the whole outline. The block has no pins there, and the LEF must leave
-the layer free (to be checked against the final LEF).
+over the whole outline. The block has no pins there, and the LEF leaves the
+layer free, which ``make check-views`` checks.
 
 The chip's TopMetal2 must keep the kit's TM2.bR rule over the block as
 anywhere else. Where a line is wider than 5 um and runs beside another
@@ -188,8 +202,7 @@ Keep-outs
 * No chip cell is placed inside the outline.
 * The chip routes nothing over the block on Metal1 to TopMetal1. Signals of the
   block use Metal1 to Metal5, and its grid uses Metal5 and TopMetal1. The LEF
-  obstructs these layers over the block apart from the pins (to be checked
-  against the final LEF).
+  obstructs these layers over the whole outline, pins included.
 * The chip reaches the south pins on Metal2 and the west and east pins on
   Metal3 from outside the outline, so it keeps room for that routing along
   those three edges.
@@ -339,10 +352,12 @@ Bands
 The block has a thread for each of bands 0 to 5 (``THREADS`` bands), so the
 analysis filterbank must send only those bands. A frame of bands 6 to 15 is
 accepted and discarded. The block takes its beats up to the TLAST beat and
-writes none of them, no output frame follows, and no status bit, counter or
-interrupt records it. Frames of a band whose thread is disabled in
-``THREAD_ENABLE`` are discarded in the same way. The interface specification,
-Input stream, gives the full rules.
+writes none of them, no output frame follows, and no status bit or interrupt
+records it. Frames of a band whose thread is disabled in ``THREAD_ENABLE``
+are discarded in the same way. Release 1.1 counts every discarded frame in
+``EVENT_FRAME_DISCARDED`` (0x010C), so firmware can tell a misconfigured
+filterbank from a quiet one; release 1.0 has no such count. The interface
+specification, Input stream and Register map, gives the full rules.
 
 Known limits of the release
 ---------------------------
@@ -350,11 +365,11 @@ Known limits of the release
 * The timing models leave out scan shift, derates and uncertainty, as listed
   under the views above. Chip timing in scan shift, and any check that needs
   the block's own derates, must use the netlist, the SPEF and the SDC.
-* The LEF obstructs Metal1 to Metal5 and TopMetal1 over the whole outline.
-  Whether the chip's router reaches every pin under these obstructions was
-  not tried.
-* Frames of bands 6 to 15 are dropped without a flag, as described under
-  Bands.
+* The pin access trial of ``make check-views`` places the LEF in R0 only,
+  in a test die with no other logic, so it says nothing of the chip's
+  congestion along the block's edges.
+* In release 1.0, frames of bands 6 to 15 are dropped without a flag, as
+  described under Bands. Release 1.1 counts them.
 * Three mutants of the RTL survive the bench: a register-port request that
   is not masked in the cycle after its grant, an op-list read enable that
   stays high during an op-list write, and a port wait counter that counts

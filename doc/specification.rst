@@ -268,10 +268,20 @@ A frame whose band is disabled or has no thread is discarded as a whole, so
 it never holds the input stream. Bands 6 to 15 (``THREADS`` to 15) have no
 thread. The stream input takes such a frame's beats at the usual rate and drops
 them from its FIFO up to and including the TLAST beat, without a frame-buffer
-write, and nothing records it. The choice is made at the frame's first beat,
-so a change of ``THREAD_ENABLE`` takes effect at a frame boundary. A frame
-whose TLAST is not on its fourth beat is discarded, which also covers the rest
-of a frame cut by a core reset.
+write. The choice is made at the frame's first beat, so a change of
+``THREAD_ENABLE`` takes effect at a frame boundary. A frame whose TLAST is not
+on its fourth beat is discarded, which also covers the rest of a frame cut by
+a core reset.
+
+Release 1.0 records no discarded frame. Release 1.1 counts each one in
+``EVENT_FRAME_DISCARDED`` (0x010C), whatever made it invalid. The event is a
+TLAST beat that leaves the FIFO head without ending a valid frame, so a frame
+that waited at the head (for a full band, say) is counted when it finally
+leaves, once. The event is registered in the stream input's area, and the
+counter counts the registered copy like the other event counters, so an event
+at the edge of a clearing write is counted after the clear (design review E1,
+E2 and E6). ``ID`` carries the revision in bits 15:8: 1 for release 1.0 and 2
+for release 1.1.
 
 Units
 -----

@@ -52,3 +52,41 @@ $(STAMPS)/discard_final.done: $(STAMPS)/discard_eco.done
 
 discard-eco: $(STAMPS)/discard_eco.done
 discard-final: $(STAMPS)/discard_final.done
+
+# SIGN-OFF OF RELEASE 1.1
+# The same checks as release 1.0's, on the ECO database, with the register
+# file held to the same estimate.
+SIGNOFF_DISCARD = build/signoff/discard
+OWN_DISCARD = build/own/discard
+
+signoff-discard: discard-final discard-synth discard-source
+	@status=0; \
+	signoff run signoff/galium_vdsp-discard.toml --out $(SIGNOFF_DISCARD) || status=1; \
+	scripts/scan_shift_sim --work $(OWN_DISCARD)/scan $(DISCARD_RESULTS)/6_final.v || status=1; \
+	scripts/xprop_sim --work $(OWN_DISCARD)/xprop $(DISCARD_RESULTS)/1_2_yosys.v $(DISCARD_RESULTS)/6_final.v || status=1; \
+	scripts/check_targets --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
+	  --database $(DISCARD_RESULTS)/6_final.odb --gds $(DISCARD_RESULTS)/6_final.gds || status=1; \
+	scripts/regfile_report --netlist $(DISCARD_RESULTS)/1_2_yosys.v --database $(DISCARD_RESULTS)/6_final.odb \
+	  --spef $(SIGNOFF_DISCARD)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_DISCARD)/parasitics/fast_1p32V_m40C.spef \
+	  --estimate-um2 $(REGFILE_ESTIMATE_UM2) --work $(OWN_DISCARD)/regfile --output $(OWN_DISCARD)/regfile_report.rst || status=1; \
+	exit $$status
+
+# Function checks of the patched copy, for continuous integration.
+function-discard: discard-source
+	signoff run signoff/galium_vdsp-discard.toml --only design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function_discard
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+DISCARD_VIEWS_SETTINGS = VIEWS=build/views_discard VIEWS_WORK=build/views_discard_work \
+  VIEWS_DATABASE=$(DISCARD_RESULTS)/6_final.odb VIEWS_PARASITICS=$(SIGNOFF_DISCARD)/parasitics
+
+.PHONY: views-discard check-views-discard run-images-discard
+views-discard:
+	$(MAKE) --no-print-directory views $(DISCARD_VIEWS_SETTINGS)
+
+check-views-discard:
+	$(MAKE) --no-print-directory check-views $(DISCARD_VIEWS_SETTINGS)
+
+# Layout picture of release 1.1 with the ECO's cells marked.
+run-images-discard: discard-final
+	openroad -python -no_splash -exit runs/layout_images.py $(DISCARD_RESULTS)/6_final.odb \
+	  --mark-added $(ECO_RESULTS)/6_final.odb --layout runs/layout_discard.png --density build/discard/density.png

@@ -266,15 +266,9 @@ A dash marks a figure that the run did not reach.
      - 879,846
      - 41,387
 
-The WNS and TNS of runs 12 to 15 and of the ECO runs are sign-off's, at the slow corner with
-extracted parasitics at maximum RC. Runs 13a to 13c start from run 13's
-routed database, so they have no global routing of their own. Its detailed routing went from 27,680 violations
-after its first pass to 7,303 after its second and to none after its last,
-with no signal wire on TopMetal1 or TopMetal2 (428,983 vias). The sign-off
-run passed DRC, LVS, routing, antenna, crossings, equivalence and the
-bench on both netlists, and failed setup, hold at the port input registers,
-three clock pins' slew, seven SRAM pins' slew and capacitance, and the
-comparison with the RTL; ``signoff/pending`` lists each with its figure.
+The WNS and TNS of runs 12 to 15 and of the ECO runs are sign-off's, at the
+slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
+from run 13's routed database, so they have no global routing of their own.
 
 Records
 -------

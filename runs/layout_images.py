@@ -30,6 +30,8 @@ CLOCK = (40, 40, 40)
 MACRO = (90, 90, 90)
 CORE = (236, 236, 236)
 BLOCKED = (214, 214, 200)
+ADDED = (230, 0, 0)
+ADDED_MARK_UM = 14.0
 
 
 def write_png(path, width, height, pixels):
@@ -81,6 +83,8 @@ def main():
     parser.add_argument("--density", required=True, help="PNG of the placement density")
     parser.add_argument("--width", type=int, default=600)
     parser.add_argument("--bin-um", type=float, default=20.0)
+    parser.add_argument("--mark-added", metavar="START_DATABASE",
+                        help="mark the cells that this earlier database does not hold (an ECO's cells)")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -105,6 +109,20 @@ def main():
             continue
         box = inst.getBBox()
         canvas.fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), unit_colour(inst))
+
+    # A cell is a pixel or two across, so each added cell gets a square mark.
+    if arguments.mark_added:
+        start = odb.dbDatabase.create()
+        odb.read_db(start, arguments.mark_added)
+        earlier = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
+        half = int(ADDED_MARK_UM * dbu / 2)
+        added = [inst for inst in functional if inst.getName() not in earlier]
+        for inst in added:
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) // 2
+            y = (box.yMin() + box.yMax()) // 2
+            canvas.fill(x - half, y - half, x + half, y + half, ADDED)
+        print(f"{len(added)} added cells marked")
     write_png(arguments.layout, canvas.width, canvas.height, canvas.pixels)
 
     # DENSITY

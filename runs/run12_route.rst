@@ -82,8 +82,11 @@ violation, after 233 and then 27 antenna diodes and two further passes:
    [INFO ANT-0002] Found 0 net violations.
    [INFO ANT-0001] Found 0 pin violations.
 
-The final database holds 47,335 cells (1,016,287 um2), 2,496 of them hold
-buffers (40,759 um2, 4.0% of cell area), and 505 antenna diodes.
+The router's count went from 27,680 violations after its first pass to
+7,303 after its second and to none after its last, with no signal wire on
+TopMetal1 or TopMetal2 (428,983 vias). The final database holds 47,335 cells
+(1,016,287 um2), 2,496 of them hold buffers (40,759 um2, 4.0% of cell area),
+and 505 antenna diodes.
 
 Sign-off
 --------
