@@ -370,12 +370,26 @@ Known limits of the release
   congestion along the block's edges.
 * In release 1.0, frames of bands 6 to 15 are dropped without a flag, as
   described under Bands. Release 1.1 counts them.
-* Three mutants of the RTL survive the bench: a register-port request that
-  is not masked in the cycle after its grant, an op-list read enable that
-  stays high during an op-list write, and a port wait counter that counts
-  while its port is idle. Each changes only which memory slots are used, not
-  any value at the ports, so the port-level bench cannot see it, and the
-  mutant check runs without the RTL's assertions.
+* Three mutants of release 1.0's RTL survive its bench. In release 1.1 the
+  bench kills the third and two survive:
+
+  - A port wait counter that counts while its port is waiting or granted. A
+    waiting register-port read of the frame buffer then reserves after one to
+    eight cycles instead of eight and holds off bookings that the pipeline
+    may make. Release 1.1's ``conflict`` run reads ``EVENT_BANK_CONFLICT``
+    after register-port reads that never wait eight cycles and expects 0; the
+    mutant gives 4. Release 1.0's bench has no such check.
+  - An op-list read enable that stays high during an op-list write. The
+    macro then also drives the written word on its output, which op_store's
+    read register loads but nothing reads in that cycle. Only the macro's
+    read power changes, so no port or register value shows it.
+  - A register-port request that is not masked in the cycle after its grant.
+    The second read of state bank 1 takes a slot that nobody else wanted and
+    returns a word that is not used, and the request is withdrawn a cycle
+    later, before it could reserve. No port or register value shows it.
+
+  Each of the two breaks a memory access rule of the specification, which
+  release 1.1's RTL asserts, but the mutant check runs without assertions.
 * A core register access repeated across the register port's crossing is
   guarded only by an RTL assertion, as the design review's case S6 records.
 * Clock branches whose leaf buffers lie on both sides of the state banks are

@@ -213,8 +213,9 @@ registers at the SRAM's pins at the end of the next cycle.
   c only when SEL has not booked it. A port that has waited eight cycles
   reserves the next slot, and SEL treats it as booked.
 
-No memory receives two accesses in one slot. The RTL asserts this for every
-memory. An access is a read or a write, never both (``A_REN`` and ``A_WEN`` are
+No memory receives two accesses in one slot. Release 1.0's RTL asserts only
+this rule, for every memory. Release 1.1's RTL asserts each rule of this
+paragraph. An access is a read or a write, never both (``A_REN`` and ``A_WEN`` are
 not high together), and a memory is not enabled in a slot that neither the
 pipeline nor a requesting port holds. A register-port read or write of a bank
 or op-list word is exactly one access of that memory. A port reserves its
@@ -548,7 +549,9 @@ its scoreboard. The testbench has twelve runs.
 
 The RTL asserts the port protocols, the slot arbitration (no memory receives
 two accesses in one slot), the issue spacing of each thread and the write
-ports of the register file. The testbench asserts the four-phase order of
+ports of the register file. Release 1.1 adds an assertion for each of the
+other memory access rules under Memory slots (``read_or_write``,
+``enable_held``, ``one_access_per_request``, ``reserve_after_wait``). The testbench asserts the four-phase order of
 ``cfg_req`` and ``cfg_ack`` at every register access of every run. Cover
 properties count bank conflicts (``bank_conflict``), write-through
 (``write_through``) and thread wake-ups (``thread_wake``). The three event
