@@ -322,17 +322,22 @@ gates take ``scan_en`` as their test enable.
    * - Chains
      - Ports
      - Clock
-     - Length
+     - Length in release 1.0
+     - Length in release 1.1
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
      - 803 flip-flops in chains 0 to 6, 800 in chain 7
+     - 804 in chain 0, 836 in chain 3, the others as in release 1.0
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_cfg``
      - 144 flip-flops
+     - 144 flip-flops
 
-No chain mixes the clocks, so no lockup latch is needed. In scan shift
+Release 1.1's ECO adds its event flop to chain 0 and its 33 register flops
+to chain 3, each between two existing flops, so no chain's first or last flop
+changes. No chain mixes the clocks, so no lockup latch is needed. In scan shift
 ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, and the tester
 drives the scan inputs and strobes the scan outputs within 10 ns of the edge.
 ``test_mode`` bypasses the reset synchronizers, so the tester drives both
@@ -373,10 +378,11 @@ Known limits of the release
 * Three mutants of release 1.0's RTL survive its bench. In release 1.1 the
   bench kills the third and two survive:
 
-  - A port wait counter that counts while its port is waiting or granted. A
-    waiting register-port read of the frame buffer then reserves after one to
-    eight cycles instead of eight and holds off bookings that the pipeline
-    may make. Release 1.1's ``conflict`` run reads ``EVENT_BANK_CONFLICT``
+  - A port wait counter that counts every cycle, idle or granted. Its
+    reservation flag is still cleared while the port is idle, but a waiting
+    register-port read of the frame buffer then reserves after one to eight
+    cycles instead of eight and holds off bookings that the pipeline may
+    make. Release 1.1's ``conflict`` run reads ``EVENT_BANK_CONFLICT``
     after register-port reads that never wait eight cycles and expects 0; the
     mutant gives 4. Release 1.0's bench has no such check.
   - An op-list read enable that stays high during an op-list write. The

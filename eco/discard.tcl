@@ -618,7 +618,6 @@ check_placement -verbose
 # is repaired to 0.2 ns of slack for the wires still to come, as in the
 # release's own ECO. Release 1.0's cells are kept as they are: the repair
 # only adds buffers.
-report_corners "After the edits, new nets without wires"
 foreach inst $release_cells {
   $inst setDoNotTouch 1
 }

@@ -30,8 +30,8 @@ CLOCK = (40, 40, 40)
 MACRO = (90, 90, 90)
 CORE = (236, 236, 236)
 BLOCKED = (214, 214, 200)
-ADDED = (230, 0, 0)
-ADDED_MARK_UM = 14.0
+ADDED = (0, 0, 0)
+ADDED_MARK_UM = 12.0
 
 
 def write_png(path, width, height, pixels):
@@ -108,9 +108,13 @@ def main():
         if inst.getMaster().getType() not in ("CORE", "BLOCK"):
             continue
         box = inst.getBBox()
-        canvas.fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), unit_colour(inst))
+        colour = unit_colour(inst)
+        if arguments.mark_added and not inst.isBlock():
+            colour = tuple((channel + 2 * 255) // 3 for channel in colour)
+        canvas.fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour)
 
-    # A cell is a pixel or two across, so each added cell gets a square mark.
+    # A cell is a pixel or two across, so each added cell gets a square mark
+    # over the other cells' paler colours.
     if arguments.mark_added:
         start = odb.dbDatabase.create()
         odb.read_db(start, arguments.mark_added)
