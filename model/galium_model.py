@@ -797,6 +797,19 @@ class Schedule:
         }
 
 
+# DISCARDED FRAMES
+
+def frame_discarded(band, beats, enabled, threads=THREADS):
+    return band >= threads or not enabled or beats != FRAME_WORDS
+
+
+# Each frame is (band, beats, enabled). enabled is the band's THREAD_ENABLE bit when the first beat is
+# taken, which for a frame that waited at the FIFO head is when it leaves the head. The rest of a
+# frame cut by a core reset is a frame of its own.
+def discarded_frames(frames, threads=THREADS):
+    return sum(frame_discarded(band, beats, enabled, threads) for band, beats, enabled in frames)
+
+
 # WORKLOAD FIGURES
 
 def workload_machine(coef_banks, state_banks, threads=THREADS):

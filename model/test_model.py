@@ -167,6 +167,51 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(used, list(range(16 * model.THREADS)))
         self.assertLessEqual(len(used), model.BANK_WORDS)
 
+    def test_discard_count(self):
+        generator = random.Random(14)
+        enable = generator.getrandbits(model.THREADS)
+        machine = self.build(enable)
+        frames = []
+        discarded = 0
+        for _ in range(200):
+            band = generator.randrange(16)
+            beats = generator.choice((1, 2, 3, 4, 4, 4, 5, 6))
+            frames.append((band, beats, bool(band < model.THREADS and enable >> band & 1)))
+            if machine.offer_frame(band, [generator.getrandbits(64) for _ in range(beats)]) is None:
+                discarded += 1
+        self.assertGreater(discarded, 0)
+        self.assertLess(discarded, len(frames))
+        self.assertEqual(model.discarded_frames(frames), discarded)
+
+
+class DiscardCountTest(unittest.TestCase):
+    def test_valid_frames(self):
+        self.assertEqual(model.discarded_frames([(band, 4, True) for band in range(model.THREADS)]), 0)
+        self.assertEqual(model.discarded_frames([]), 0)
+
+    def test_each_kind(self):
+        threadless = [(band, 4, True) for band in range(model.THREADS, 16)]
+        self.assertEqual(model.discarded_frames(threadless), 16 - model.THREADS)
+        disabled = [(band, 4, False) for band in range(model.THREADS)]
+        self.assertEqual(model.discarded_frames(disabled), model.THREADS)
+        lengths = [(0, beats, True) for beats in (1, 2, 3, 5, 6)]
+        self.assertEqual(model.discarded_frames(lengths), 5)
+
+    def test_counted_once(self):
+        self.assertEqual(model.discarded_frames([(15, 1, False), (5, 6, False), (model.THREADS, 2, True)]), 3)
+
+    def test_waiting_frames(self):
+        # a frame disabled while it waited at the head, and a short frame that waited
+        self.assertEqual(model.discarded_frames([(0, 4, True)] * 4 + [(0, 4, False), (0, 2, True)]), 2)
+
+    def test_rest_of_cut_frame(self):
+        # beats 3 and 4 after a core reset end a two-beat frame
+        self.assertEqual(model.discarded_frames([(2, 2, True), (2, 4, True)]), 1)
+
+    def test_thread_count(self):
+        self.assertEqual(model.discarded_frames([(7, 4, True)], threads=8), 0)
+        self.assertEqual(model.discarded_frames([(8, 4, True)], threads=8), 1)
+
 
 if __name__ == "__main__":
     unittest.main()
