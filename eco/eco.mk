@@ -8,7 +8,6 @@ DISCARD_SOURCE = build/$(DISCARD)/source
 DISCARD_RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp/$(DISCARD)
 DISCARD_PATCHES = $(sort $(wildcard eco/*.patch))
 DISCARD_RTL = $(patsubst rtl/%,$(DISCARD_SOURCE)/rtl/%,$(sort $(wildcard rtl/*.sv)))
-DISCARD_ECO_INPUTS = eco/discard.tcl $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc
 
 .PHONY: discard-source discard-synth discard-eco discard-final signoff-discard function-discard
 
@@ -35,8 +34,10 @@ $(STAMPS)/discard_synth.done: $(STAMPS)/discard_synth.in
 discard-synth: $(STAMPS)/discard_synth.done
 
 # ECO ON RELEASE 1.0's FINAL DATABASE
-$(STAMPS)/discard_eco.in: $(DISCARD_ECO_INPUTS) $(STAMPS)/final.done
-	$(call content_stamp,$@,$(DISCARD_ECO_INPUTS))
+# Release 1.0's final database comes from its finish stage, so it is hashed
+# here rather than named as a prerequisite.
+$(STAMPS)/discard_eco.in: eco/discard.tcl $(STAMPS)/final.done
+	$(call content_stamp,$@,eco/discard.tcl $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc)
 
 $(STAMPS)/discard_eco.done: $(STAMPS)/discard_eco.in
 	mkdir -p $(DISCARD_RESULTS)

@@ -14,3 +14,18 @@ galium_vdsp,setup_slack_ns,0.213754
 galium_vdsp,synth_cells,34982
 galium_vdsp,timed_endpoints,28256
 galium_vdsp,wire_length_um,3.44681e+06
+galium_vdsp-discard,bench_frame_set_cycles,900
+galium_vdsp-discard,bench_issue_permille,999
+galium_vdsp-discard,cell_area_um2,885384
+galium_vdsp-discard,core_area_um2,2.23763e+06
+galium_vdsp-discard,die_area_um2,2.30432e+06
+galium_vdsp-discard,excepted_endpoints,4326
+galium_vdsp-discard,exceptions,16
+galium_vdsp-discard,hold_slack_ns,0.045341
+galium_vdsp-discard,max_delays_ns,7.3
+galium_vdsp-discard,period_ns,7.3
+galium_vdsp-discard,power_mw,33.9004
+galium_vdsp-discard,setup_slack_ns,0.224404
+galium_vdsp-discard,synth_cells,35221
+galium_vdsp-discard,timed_endpoints,28392
+galium_vdsp-discard,wire_length_um,3.47527e+06
