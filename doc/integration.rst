@@ -75,8 +75,12 @@ The same target tries the LEF as a chip router sees it. It places the LEF as
 the only macro of a test die, runs a net from each signal pin to an IO pin
 on the facing die edge, and routes them on Metal1 to Metal5 with the
 platform's tracks. It fails on a pin without an access point, a net left
-open and any router violation. On run 15's LEF every pin has an access point
-and the 284 nets route with no violation.
+open and any router violation. On run 17's LEFs of both releases every pin
+has an access point and the 284 nets route with no violation.
+``make views-discard`` and ``make check-views-discard`` do the same for
+release 1.1 into ``build/views_discard/``. Its pins and outline are release
+1.0's, and its timing models have the same 328 setup, 326 hold and 228
+clock-to-output arcs.
 
 Outline
 -------

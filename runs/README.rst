@@ -265,10 +265,33 @@ A dash marks a figure that the run did not reach.
      - 0
      - 879,846
      - 41,387
+   * - 16
+     - Release 1.1 ECO on run 15's final database
+     - GDS and sign-off
+     - +0.224
+     - 0
+     - 2,460
+     - 0
+     - 0
+     - 884,290
+     - 41,636
+   * - 17
+     - Clean clone of one commit, both releases
+     - GDS and sign-off, both releases
+     - +0.214
+     - 0
+     - 2,460
+     - 0
+     - 0
+     - 879,846
+     - 41,387
 
-The WNS and TNS of runs 12 to 15 and of the ECO runs are sign-off's, at the
+The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
 from run 13's routed database, so they have no global routing of their own.
+Run 16's global routing is the ECO's incremental one, with no overflow.
+Run 17's row gives release 1.0, and release 1.1's figures are those of run
+16 (run 17's record compares them).
 
 Records
 -------
@@ -285,9 +308,15 @@ Records
   runs.
 - ``run14_threads6.rst``: ``THREADS`` = 6, the fixes moved from the ECO into
   the stages that cause them, and the clean run 15.
+- ``run16_discard_eco.rst``: release 1.1's discarded-frame counter as an ECO
+  on release 1.0's final database.
+- ``run17_clean.rst``: both releases built and signed off from an empty build
+  folder at one commit.
 
 ``layout.png`` and ``density.png`` show run 15's final layout (cells
 coloured by unit, clock buffers dark, and cell area over free area in 20 um
 bins), made by ``runs/layout_images.py`` with ``make run-images``.
-``signoff.csv`` holds the figures of run 15, written by ``signoff run
---record``.
+``layout_discard.png`` shows release 1.1 with the ECO's cells marked in
+black, made with ``make run-images-discard``.
+``signoff.csv`` holds the figures of both releases, written by ``signoff
+run --record``: release 1.0's from run 15 and release 1.1's from run 16.

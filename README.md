@@ -8,46 +8,48 @@ flat hard macro on IHP SG13G2 with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-**The design is signed off.** Run 15 rebuilt every stage from an empty build folder with `make signoff` and
-gave SIGNOFF PASS at the level `galium_vdsp`. Setup has +0.214 ns of slack at the slow corner and hold +0.044 ns at the
-fast one, and DRC, LVS, antennas, routing, the RTL-to-layout comparison, equivalence,
-crossings, the gate-level runs, clock slew, IR drop and the grid pass. The project's scripts
-pass too: the scan shift through all nine chains, the four-state runs, the targets and the
-register-file report. The list of pending items is empty. At `THREADS` = 6, the smallest
-accepted value, sign-off counts 29,260 logic cells without buffers and ties, against the
-requirement's about 31,000 placed cells. With the clock tree, the repair buffers and the ties,
-41,387 cells are placed (the specification's Size section gives the parts).
+**Both releases are signed off.** Run 17 built everything from an empty build folder at one
+commit, fae965a, with the targets of `make signoff`. Release 1.0 gave SIGNOFF PASS at the level `galium_vdsp`
+again, and release 1.1, the same database with a discarded-frame counter added by an ECO, gave
+SIGNOFF PASS at the level `galium_vdsp-discard`. The project's scripts passed for both: the
+scan shift through all nine chains, the four-state runs, the targets and the register-file
+report. The list of pending items is empty. At `THREADS` = 6, the smallest accepted value,
+sign-off counts 29,260 logic cells without buffers and ties, against the requirement's about
+31,000 placed cells. With the clock tree, the repair buffers and the ties, 41,387 cells are
+placed in release 1.0 (the specification's Size section gives the parts), and the ECO adds 249.
 
-Known weaknesses that do not fail a check: three of the 30 drawn mutants survive, because each
-changes only which memory slots are used and no value at the ports (integration notes, Known
-limits of the release). The register port's repeated access across its crossing is guarded by an RTL
-assertion only (design review S6).
+Known weaknesses that do not fail a check: three of the 30 drawn mutants survive release 1.0's
+bench and two survive release 1.1's, because each changes only which memory slots are used and
+no value at the ports (integration notes, Known limits of the release). Release 1.1's RTL
+asserts the memory access rules that they break, but the mutant check runs without assertions.
+The register port's repeated access across its crossing is guarded by an RTL assertion only
+(design review S6).
 
 ## Targets and results
 
-The results are those of run 15 (the run record of runs 14 and 15 in runs/). It started as a
-clone of commit 6a4a937, the RTL freeze, with an empty build folder. Its checkout was advanced
-before the ECO stage and before the sign-off to take later commits, which changed the tests,
-the documents, the ECO's clock-branch threshold (so the ECO ran twice) and the recorded
-figures. Its first sign-off pass failed only on the record check, since the figures had been
-recorded from run 14, and its final sign-off ran at commit 41ee201 on the same database. The bench figures come from the sign-off
-command's bench check on the RTL in that run.
+Both columns come from run 17 (runs/run17_clean.rst): a clone of commit fae965a with an empty
+build folder, not advanced on the way. It began as `make -j2 signoff`, which stopped in release
+1.0's finish step (see below), and went on in the same folder with `make final`, then `make
+signoff-release` beside `make discard-final signoff-discard`. Release 1.0's figures equal run
+15's, whose record is in runs/run14_threads6.rst. The bench figures come from the sign-off
+command's bench check on each release's RTL.
 
-| Item | Target | Result |
-|---|---|---|
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.214 ns worst slack at sign-off (+0.132 ns on the routed database before the ECO) |
-| Hold, slow and fast | 50 ps uncertainty | +0.044 ns worst slack (fast corner) |
-| Issue rate, six or more threads ready | at least 800 per mille | 999 |
-| Frame set, 6 bands x 32 taps | at most 1,400 cycles | 900 |
-| Starting utilization | 52% | 51.99% (check_targets) |
-| Placed cells | about 31,000 | 29,260 by sign-off's count (buffers and ties aside), 41,387 (36,239 before the clock tree) placed in all; 34,982 synthesized |
-| Hold buffers | under 8% of cell area | 4.54% (2,460 buffers, check_targets) |
-| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; the sign-off checks sdc and constrained pass |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.08% on VSS, fed at the TopMetal1 supply pins |
-| Register-file read | one cycle with write-through | one cycle by design; worst setup slack +0.702 ns, worst hold +0.175 ns (register-file report) |
-| Operand read to writeback | at most 6 cycles | 5 cycles by design (specification) |
-| Line and branch coverage | 90% each | 100% and 100% |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control (three survivors, named above) |
+| Item | Target | Release 1.0 | Release 1.1 |
+|---|---|---|---|
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.214 ns worst slack (+0.132 ns on the routed database before the ECO) | +0.224 ns |
+| Hold, slow and fast | 50 ps uncertainty | +0.044 ns (fast corner) | +0.045 ns (fast corner) |
+| Issue rate, six or more threads ready | at least 800 per mille | 999 | 999 |
+| Frame set, 6 bands x 32 taps | at most 1,400 cycles | 900 | 900 |
+| Starting utilization | 52% | 51.99% (check_targets) | unchanged, fixed at the freeze |
+| Placed cells | about 31,000 | 29,260 by sign-off's count (buffers and ties aside), 41,387 placed in all; 34,982 synthesized | 249 cells added, none removed, moved or resized; 35,221 synthesized |
+| Hold buffers | under 8% of cell area | 4.54% (2,460 buffers, check_targets) | 4.52% (the same buffers) |
+| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; the sign-off checks sdc and constrained pass | as release 1.0 |
+| Static IR drop | 3% per rail | 0.11% on VDD, 0.08% on VSS, fed at the TopMetal1 supply pins | 0.11% on VDD, 0.08% on VSS |
+| Register-file read | one cycle with write-through | one cycle by design; worst setup slack +0.702 ns, worst hold +0.175 ns (register-file report) | worst setup slack +0.702 ns, worst hold +0.177 ns (register-file report) |
+| Operand read to writeback | at most 6 cycles | 5 cycles by design (specification) | unchanged |
+| Line and branch coverage | 90% each | 100% and 100% | 100% and 100% |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | 29 of 30, 19 of 20 control |
+| Size of the change | own targets of the ECO | | 249 cells added (at most 300), 787 nets rerouted (at most 1,000) |
 
 ## RTL freeze
 
@@ -55,19 +57,48 @@ The RTL is frozen at commit 6a4a937, at `THREADS` = 6. Its synthesized cell area
 (34,982 cells) and the six SRAMs take 515,391 um2. At 52% starting utilization in a 3:2
 rectangle that gives a core of 1,838.40 x 1,217.16 um and an outline of 1,858.56 x 1,239.84 um, with the margins given
 in the specification's Floorplan section. The previous freeze, at `THREADS` = 8 (commit d6aaeaa),
-had 742,583 um2 of cells and an outline of 1,930.56 x 1,288.98 um. Later RTL changes need a
-reason from a report, a review or a failing test.
+had 742,583 um2 of cells and an outline of 1,930.56 x 1,288.98 um. Since release 1.0 (commit
+41ee201), rtl/, tb/, the constraints and the flow's stages have not changed, only the scripts
+that write the views. Release 1.1's RTL and bench changes are patches in eco/.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 41ee201, the commit at which run 15's sign-off ran, with `THREADS` = 6.
-Its sign-off verdict is SIGNOFF PASS, with every project script passing. Its views are built by `make views` from run 15's final database and sign-off
-parasitics, and `make check-views` read them back: the LEF against the GDS and the database,
-and each Liberty model against flat timing of the netlist and SPEF at the ports (setup and hold
-within 0.1 ps, clock-to-output within 6.4 ps, against 20 ps). The integration notes
-describe the views, what the timing models leave out and the known limits
-of the release. signoff/pending is empty. Later commits change only the README and the run
-records.
+Release 1.1 adds `EVENT_FRAME_DISCARDED` at 0x010C, a count of every input frame that the block
+discards (bands 6 to 15, a disabled thread, TLAST on a beat other than the fourth), so that
+firmware can tell a misconfigured filterbank from a quiet one. `ID` reads 0x47560206, with the
+revision in bits 15:8. The interface specification gives the register and its rules. The
+change is a functional ECO on release 1.0's signed-off database:
+
+- eco/discard_counter.patch and eco/memory_access_assertions.patch change a copy of the RTL
+  (the counter, its event flop, its register select, the ID and an assertion for each memory
+  access rule), and the two bench patches add the checks to the existing runs. `make
+  discard-source` applies them under build/discard/, and the unchanged synthesis stage
+  synthesizes that copy for the equivalence checks.
+- eco/discard.tcl adds 249 cells to release 1.0's final database, moves or removes none,
+  reroutes only the nets that changed, and writes the database of the flow variant `discard`.
+  runs/run16_discard_eco.rst records it, and runs/layout_discard.png marks the added cells.
+- signoff/galium_vdsp-discard.toml signs it off with the same locked limits, a `[frozen]`
+  table (release 1.0's pins, pin order, outline and placement kept) and targets for the size
+  of the change.
+
+## Releases
+
+| Release | Commit | Sign-off | Views |
+|---|---|---|---|
+| 1.0 | 41ee201, rebuilt unchanged at fae965a | SIGNOFF PASS `galium_vdsp` (runs 15 and 17) | `make views`, build/views/ |
+| 1.1 | fae965a | SIGNOFF PASS `galium_vdsp-discard` (run 17) | `make views-discard`, build/views_discard/ |
+
+Release notes 1.1 (commit fae965a): the discarded-frame counter and `ID` revision 2 above;
+assertions of the memory access rules in the RTL; a conflict-run check that kills one more
+mutant; a pin-access trial of the LEF in `make check-views`; the Liberty area is the
+outline's. Both verdicts come from run 17, and every project script passed for both
+releases. `make check-views` and `make check-views-discard` passed on run 17's databases
+(the LEF routed in the test die with no violation, every Liberty within 6.4 ps of flat timing
+and its area equal to the outline). signoff/pending is empty. Later commits change only the README, the
+documents and the run records.
+
+Release 1.0 (commit 41ee201) is unchanged. Run 17 rebuilt it at fae965a with the same
+figures, and its views passed the new read-back there.
 
 ## Using the repository
 
@@ -76,20 +107,39 @@ The test command, run by CI, is:
     make ci
 
 It runs the model's self-test, checks that the committed test cases are what the generator
-writes, runs the sign-off command's lock, design, bench, coverage and mutant checks, takes the
+writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on release
+1.0's RTL and the design, bench, coverage and mutant checks on release 1.1's patched copy, takes the
 flow through global and detailed placement, checks the floorplan, and runs the sign-off
 command's early check on the placed database.
 
-`make signoff` rebuilds every stage to GDS, the ECO stage on the routed database included, and
-runs the whole sign-off and the project's own checks (scan shift, four-state runs, targets and
-the register-file report, written to build/own/regfile_report.rst). It takes about two hours
-on eight threads: 45 minutes to the routed database, 20 for the ECO and the finish, and 45 for
-the sign-off, most of it DRC. `make views` then writes the hand-off views into build/views/
-(GDS, abstract LEF, Liberty at the slow and fast corners, the netlist with and without supply
-pins, SPEF at both corners and the SDC of both modes), and `make check-views` reads them back
-against the layout and flat timing. Both together took about three minutes on run 15's
-database. The integration notes give what each view holds and what the timing models leave
-out.
+`make signoff` rebuilds both releases and signs both off: every stage of release 1.0 to GDS,
+its ECO stage on the routed database included, then release 1.1's patched copy, its synthesis
+and its ECO on release 1.0's final database, and for each the whole sign-off and the project's
+own checks (scan shift, four-state runs, targets and the register-file report, written to
+build/own/regfile_report.rst and build/own/discard/regfile_report.rst). `make signoff-release`
+and `make signoff-discard` do one release each. Don't give make `-j`: the finish steps pass two
+goals to one call of the flow's make (`do-finish do-gds`, `do-6_report do-gds`), which `-j`
+runs together, so the GDS step starts before the DEF exists (run 17). To run the two sign-offs
+side by side, build with `make final discard-final` and then start `make signoff-release` and
+`make signoff-discard` a minute apart. The step times at eight threads, from the runs that
+measured them:
+
+| Step | Time | Runs |
+|---|---|---|
+| Synthesis to the routed database | 43 to 44 minutes | 15, 17 |
+| Release 1.0's ECO stage and finish | 18 to 20 minutes | 15, 17 |
+| Release 1.1's synthesis, ECO stage and finish | 22 minutes, 16 of them in two detailed routings | 16, 17 |
+| Sign-off of one release with the project's scripts | 40 to 45 minutes, DRC 33 to 41 of them; DRC alone took 78 minutes in a clean clone of release 1.0 | 15, 16, 17 |
+| Both releases, sign-offs side by side | 132 minutes | 17 |
+| `make signoff` of release 1.0 alone | 229 minutes | a clean clone of release 1.0 |
+
+DRC takes most of a sign-off, and its time varies most with the machine's load. `make views`
+then writes the hand-off views into build/views/ (GDS, abstract LEF, Liberty at the slow and
+fast corners, the netlist with and without supply pins, SPEF at both corners and the SDC of
+both modes), and `make check-views` reads them back against the layout and flat timing and
+routes every LEF pin in a test die. `make views-discard check-views-discard` does the same for
+release 1.1 into build/views_discard/. Views and check took about three minutes a release. The
+integration notes give what each view holds and what the timing models leave out.
 
 The project needs the tools installed on this machine: Yosys with read_slang, OpenROAD and
 OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator 5, Icarus Verilog, KLayout with its
@@ -105,6 +155,7 @@ off.
 | tests/cases/ | test cases written by the generator |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | flow settings, the project's Tcl stages and the hand-off views |
+| eco/ | release 1.1: RTL and bench patches, the ECO stage and its make rules |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | specification, interface specification, design review, integration notes |
