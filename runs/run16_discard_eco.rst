@@ -34,7 +34,7 @@ named as in the RTL.
    * - Counter: 32 flops, XNOR and NOR per bit as the other counters have,
        carry ANDed ahead in groups of four, clear buffered from the other
        counters' clear
-     - 32 flops, about 140 gates
+     - 32 flops, 102 gates, 4 buffers
      - Each bit beside the read term that it feeds
    * - ``register_select[12]``: the address decode of 0x010C, loaded in
        ``DECODE`` and held otherwise
@@ -51,7 +51,7 @@ named as in the RTL.
      - West corridor
    * - Clock leaves where no leaf within 80 um has room under the fanout of
        8, ties for the flops' unused resets, buffers for full nets
-     - 3 leaf buffers, 5 ties, buffers
+     - 3 leaf buffers, 5 ties, 5 buffers
      - Next to the flops
 
 The new flops join the ``clk_core`` scan chains between two neighbouring
@@ -122,5 +122,9 @@ Result
      - 
      - 1,731 and 0; after the diodes 320 and 0
 
-The repair found no setup or hold violation to fix. The stage took about 20
+The repair found no setup or hold violation to fix. The stage also took out
+the fill and put it back, and 1,860 filler cells came back under new names,
+which ``frozen`` does not count.
+Run 17 repeated the stage on its own rebuild of release 1.0 with the same
+cells, slack and counts. The stage took about 20
 minutes on eight threads, 16 of them in two detailed routing runs.
