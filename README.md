@@ -110,7 +110,8 @@ It runs the model's self-test, checks that the committed test cases are what the
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on release
 1.0's RTL and the design, bench, coverage and mutant checks on release 1.1's patched copy, takes the
 flow through global and detailed placement, checks the floorplan, and runs the sign-off
-command's early check on the placed database.
+command's early check on the placed database. `.ci/run` took 17.5 and 18.3 minutes on clean
+clones of fae965a (four threads, beside run 17) and 46b21b0 (eight threads).
 
 `make signoff` rebuilds both releases and signs both off: every stage of release 1.0 to GDS,
 its ECO stage on the routed database included, then release 1.1's patched copy, its synthesis
