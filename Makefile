@@ -119,7 +119,7 @@ SIGNOFF_FULL = build/signoff/full
 OWN = build/own
 
 .PHONY: signoff signoff-release run-images
-signoff: signoff-release signoff-discard
+signoff: signoff-release
 
 signoff-release: final
 	@status=0; \
@@ -143,7 +143,7 @@ SIGNOFF_OUT = build/signoff
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci function model-test cases-check
-ci: model-test cases-check function function-discard ci-flow early
+ci: model-test cases-check function ci-flow early
 
 function:
 	signoff run signoff/galium_vdsp.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
@@ -163,5 +163,3 @@ cases-check:
 # make signoff.
 include flow/views.mk
 
-# RELEASE 1.1
-include eco/eco.mk

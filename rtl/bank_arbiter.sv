@@ -123,6 +123,11 @@ module bank_arbiter
   // ASSERTIONS
   one_access_per_slot: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({pipe_read, pipe_write, port_access}));
+  read_or_write: assert property (@(posedge clk) disable iff (!rst_n) !(sram_read && sram_write));
+  enable_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !sram_enable
+      || ((pipe_read || pipe_write) && $past(slot_taken))
+      || (port_access && $past((port_grant & port_req) != '0)));
   for (genvar port = 0; port < PORTS; port++) begin : g_mask
     mask_by_halves: assert property (@(posedge clk) disable iff (!rst_n)
       !(port_req[port] && port_write[port])

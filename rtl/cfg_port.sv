@@ -25,7 +25,8 @@ module cfg_port #(
   input  logic         core_reset_n
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4756_0100 + 32'(THREADS);
+  localparam logic [7:0]  REVISION = 8'd2;
+  localparam logic [31:0] ID_VALUE = {16'h4756, REVISION, 8'(THREADS)};
 
   // PIN REGISTERS
   logic        pin_request;

@@ -22,6 +22,7 @@ module core_regs #(
   input  logic                event_bank_conflict,
   input  logic                event_write_through,
   input  logic                event_thread_wake,
+  input  logic                event_frame_discarded,
 
   // LOAD PORT
   output logic                load_start,
@@ -134,12 +135,12 @@ module core_regs #(
   logic       bank_hit;
   logic [2:0] bank_id;
 
-  assign register_hit = request_address[15:4] == 12'h010 && request_address[3:0] <= 4'hB;
+  assign register_hit = request_address[15:4] == 12'h010 && request_address[3:0] <= 4'hC;
   assign ops_hit = request_address[15:8] == 8'h10;
   assign bank_id = request_address[11:9];
   assign bank_hit = request_address[15:12] == 4'h2 && bank_id <= 3'd4;
 
-  logic [11:0] register_select;  // one-hot register index
+  logic [12:0] register_select;  // one-hot register index
   logic        ops_select;
   logic [4:0]  bank_select;      // one-hot bank, banks with reads only
   logic        bank_half;
@@ -147,7 +148,7 @@ module core_regs #(
 
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
-      register_select <= register_hit ? 12'(1 << request_address[3:0]) : 12'd0;
+      register_select <= register_hit ? 13'(1 << request_address[3:0]) : 13'd0;
       ops_select <= ops_hit;
       bank_select <= (bank_hit && !request_write) ? 5'(1 << bank_id) : 5'd0;
       bank_half <= request_address[0];
@@ -167,6 +168,7 @@ module core_regs #(
   localparam logic [3:0] REG_EVENT_BANK_CONFLICT = 4'h9;
   localparam logic [3:0] REG_EVENT_WRITE_THROUGH = 4'hA;
   localparam logic [3:0] REG_EVENT_WAKE = 4'hB;
+  localparam logic [3:0] REG_EVENT_FRAME_DISCARDED = 4'hC;
 
   // CONTROL INPUT REGISTERS
   logic [THREADS-1:0] active;
@@ -175,6 +177,7 @@ module core_regs #(
   logic               bank_conflict;
   logic               write_through;
   logic               thread_wake;
+  logic               frame_discarded;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -184,6 +187,7 @@ module core_regs #(
       bank_conflict <= 1'b0;
       write_through <= 1'b0;
       thread_wake <= 1'b0;
+      frame_discarded <= 1'b0;
     end else begin
       active <= thread_active;
       issued <= issue;
@@ -191,15 +195,16 @@ module core_regs #(
       bank_conflict <= event_bank_conflict;
       write_through <= event_write_through;
       thread_wake <= event_thread_wake;
+      frame_discarded <= event_frame_discarded;
     end
   end
 
   // REGISTER WRITES
-  logic [11:0] register_write;
+  logic [12:0] register_write;
   logic        counter_clear;
   logic        load_accept;
 
-  assign register_write = (state == ACCESS && request_write) ? register_select : 12'd0;
+  assign register_write = (state == ACCESS && request_write) ? register_select : 13'd0;
   assign counter_clear = register_write[REG_CONTROL] && request_write_data[0];
   assign load_accept = register_write[REG_LOAD_CONTROL] && !load_busy && !request_write_data[2];
 
@@ -247,6 +252,7 @@ module core_regs #(
   logic [31:0] bank_conflict_count;
   logic [31:0] write_through_count;
   logic [31:0] wake_count;
+  logic [31:0] frame_discarded_count;
 
   assign ready_cycle = $countones(active) >= READY_THREADS;
 
@@ -257,6 +263,7 @@ module core_regs #(
       bank_conflict_count <= 32'd0;
       write_through_count <= 32'd0;
       wake_count <= 32'd0;
+      frame_discarded_count <= 32'd0;
     end else begin
       if (ready_cycle) begin
         perf_ready_cycles <= perf_ready_cycles + 32'd1;
@@ -272,6 +279,9 @@ module core_regs #(
       end
       if (thread_wake) begin
         wake_count <= wake_count + 32'd1;
+      end
+      if (frame_discarded) begin
+        frame_discarded_count <= frame_discarded_count + 32'd1;
       end
     end
   end
@@ -291,7 +301,8 @@ module core_regs #(
                             | ({32{register_select[REG_THREAD_ACTIVE]}} & 32'(active))
                             | ({32{register_select[REG_EVENT_BANK_CONFLICT]}} & bank_conflict_count)
                             | ({32{register_select[REG_EVENT_WRITE_THROUGH]}} & write_through_count)
-                            | ({32{register_select[REG_EVENT_WAKE]}} & wake_count);
+                            | ({32{register_select[REG_EVENT_WAKE]}} & wake_count)
+                            | ({32{register_select[REG_EVENT_FRAME_DISCARDED]}} & frame_discarded_count);
 
   assign bank_word = ({64{bank_select[0]}} & coef0_read_data)
                    | ({64{bank_select[1]}} & coef1_read_data)
@@ -455,5 +466,8 @@ module core_regs #(
     !$past(core_reset_n && bank_granted) || !bank_granted);
   acknowledge_held: assert property (@(posedge clk) disable iff (!core_reset_n)
     !$past(core_reset_n && cross_acknowledge && request_sync) || cross_acknowledge);
+  one_access_per_request: assert property (@(posedge clk) disable iff (!core_reset_n)
+    {ops_grant, frame_grant, state1_grant, state0_grant, coef1_grant, coef0_grant} == 6'd0
+      || (state == BANK_REQUEST && grant_seen == 6'd0));
 
 endmodule

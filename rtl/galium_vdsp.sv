@@ -144,6 +144,7 @@ module galium_vdsp
   // FRAME TRACKER PORTS
   logic [THREADS-1:0] thread_enable;
   logic frame_written;
+  logic frame_discarded_event;
   logic [3:0] frame_band;
   logic [THREADS-1:0] band_open;
   logic [THREADS-1:0] band_slot_free;
@@ -509,6 +510,7 @@ module galium_vdsp
     .band_write_slot(band_write_slot),
     .frame_written(frame_written),
     .frame_band(frame_band),
+    .frame_discarded(frame_discarded_event),
     .frame_req(frame_req[0]),
     .frame_write(frame_write_req[0]),
     .frame_address(frame_address[0]),
@@ -626,6 +628,7 @@ module galium_vdsp
     .event_bank_conflict(bank_conflict_event),
     .event_write_through(write_through),
     .event_thread_wake(thread_wake_event),
+    .event_frame_discarded(frame_discarded_event),
     .load_start(load_start),
     .load_bank(load_bank),
     .load_first(load_first),

@@ -86,5 +86,10 @@ module op_store
   // ASSERTIONS
   one_access_per_slot: assert property (@(posedge clk) disable iff (!rst_n)
     !(fetch_read && port_access));
+  read_or_write: assert property (@(posedge clk) disable iff (!rst_n) !(sram_read && sram_write));
+  enable_held: assert property (@(posedge clk) disable iff (!rst_n)
+    !sram_enable
+      || (fetch_read && $past(slot_taken))
+      || (port_access && $past((port_grant & port_req) != '0)));
 
 endmodule

@@ -145,6 +145,10 @@ module port_arbiter
     starving_served: assert property (@(posedge clk) disable iff (!rst_n)
       !(starving[port] && $past(starving[port], 1) && $past(starving[port], 2)
         && (HELD_CYCLES < 3 || ($past(starving[port], 3) && $past(starving[port], 4)))));
+    for (genvar cycle = 1; cycle <= PORT_WAIT_LIMIT; cycle++) begin : g_wait
+      reserve_after_wait: assert property (@(posedge clk) disable iff (!rst_n)
+        !(starving[port] && !$past(starving[port])) || $past(port_req[port] && !port_grant[port], cycle));
+    end
   end
 
 endmodule

@@ -19,6 +19,7 @@ module stream_in #(
   input  logic [THREADS-1:0]  band_write_slot,
   output logic                frame_written,
   output logic [3:0]          frame_band,
+  output logic                frame_discarded,
 
   // FRAME BUFFER WRITE REQUEST
   output logic                frame_req,
@@ -158,6 +159,10 @@ module stream_in #(
   assign request_free = !frame_req || frame_grant;
   assign fifo_pop = head_valid && !head_wait && (head_drop || request_free);
   assign head_write = head_valid && !head_wait && !head_drop;
+
+  // A frame is discarded when its TLAST beat leaves the head without ending a
+  // valid frame, whatever it waited for.
+  assign frame_discarded = fifo_pop && head_last && !head_end;
 
   assign head_address = head_first ? {head_band, 1'b0, slot_by_band[head_band], 2'd0}
                                     : {current_band, 1'b0, current_slot, beat_index[1:0]};
