@@ -4,7 +4,10 @@ NUM_CORES ?= 8
 WORK = $(CURDIR)/build/flow
 STAMPS = $(WORK)/stamps
 RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp/base
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+# The flow's make passes several steps to one call of itself (do-floorplan,
+# do-finish), which a parallel make would run together, so each call is serial
+# and each call here names one goal.
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # STAGE INPUTS
@@ -46,7 +49,9 @@ $(STAMPS)/final.in: $(FINAL_INPUTS) $(STAMPS)/eco.done
 
 # STAGES
 $(STAMPS)/synth.done: $(STAMPS)/synth.in
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
+	$(ORFS) do-1_synth
 	$(call content_stamp,$(STAMPS)/synth.out,$(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc)
 	touch $@
 
@@ -81,7 +86,8 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.in
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.in
-	$(ORFS) FLOW_VARIANT=eco do-finish do-gds
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
 	$(call content_stamp,$(STAMPS)/final.out,$(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds)
 	touch $@
 
@@ -121,12 +127,14 @@ OWN = build/own
 .PHONY: signoff signoff-release run-images
 signoff: signoff-release
 
-signoff-release: final
+# Starting utilization is the outline's at the RTL freeze, so it is read from
+# release 1.0's synthesis and floorplan.
+signoff-release: final release-floorplan
 	@status=0; \
 	signoff run signoff/galium_vdsp.toml --out $(SIGNOFF_FULL) || status=1; \
 	scripts/scan_shift_sim --work $(OWN)/scan $(ECO_RESULTS)/6_final.v || status=1; \
 	scripts/xprop_sim --work $(OWN)/xprop $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.v || status=1; \
-	scripts/check_targets --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
+	scripts/check_targets --synthesized $(RELEASE_RESULTS)/base/1_synth.odb --floorplan $(RELEASE_RESULTS)/base/2_floorplan.odb \
 	  --database $(ECO_RESULTS)/6_final.odb --gds $(ECO_RESULTS)/6_final.gds || status=1; \
 	scripts/regfile_report --netlist $(RESULTS)/1_2_yosys.v --database $(ECO_RESULTS)/6_final.odb \
 	  --spef $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef \
@@ -163,3 +171,31 @@ cases-check:
 # make signoff.
 include flow/views.mk
 
+
+# EARLIER RELEASES
+# Releases 1.0 and 1.1 are built from release 1.1's commit in a worktree of
+# their own, with its own build folder. Release 1.2 keeps release 1.0's pins
+# and outline, so its sign-off starts from release 1.0's floorplan database.
+RELEASE_COMMIT = fae965a
+RELEASE_TREE = build/release
+RELEASE_MAKE = $(MAKE) -j1 --no-print-directory -C $(RELEASE_TREE) NUM_CORES=$(NUM_CORES)
+RELEASE_RESULTS = $(RELEASE_TREE)/build/flow/results/ihp-sg13g2/galium_vdsp
+
+.PHONY: release-tree release-floorplan releases signoff-releases
+$(RELEASE_TREE)/.git:
+	rm -rf $(RELEASE_TREE)
+	git worktree prune
+	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT)
+
+release-tree: $(RELEASE_TREE)/.git
+
+release-floorplan: release-tree
+	$(RELEASE_MAKE) floorplan
+
+# Release 1.0's final database and release 1.1's ECO on it.
+releases: release-tree
+	$(RELEASE_MAKE) final
+	$(RELEASE_MAKE) discard-final
+
+signoff-releases: releases
+	$(RELEASE_MAKE) signoff

@@ -437,7 +437,20 @@ the head of the input FIFO, whatever its band and length and however long it
 waited there, also when its band was enabled while it waited and disabled
 before it left. A core reset that cuts a frame makes the rest of it a new
 frame that ends without a fourth beat (see Resets), so the rest is counted as
-one discarded frame. A valid frame is never counted. ``THREAD_ENABLE``, ``FRAME_DONE``,
+one discarded frame. A valid frame is never counted.
+
+A beat of a discarded frame leaves the head in the first cycle in which it is
+there, since it waits for neither a slot nor the frame buffer. With the FIFO
+empty ahead of it, a TLAST beat taken at one ``clk_core`` edge is in the pin
+registers after that edge, in the FIFO after the next and leaves the head at
+the second edge after the one that took it, and the counter holds it one edge
+later: three ``clk_core`` edges (21.9 ns) after the beat was taken, which is
+within one ``clk_cfg`` cycle. Behind beats of a valid frame that wait for a
+free slot or for the frame buffer it leaves one cycle after the last of them at
+the earliest, and that wait has no bound of its own (a band stalled by
+``m_axis`` holds its next first beat at the head).
+
+``THREAD_ENABLE``, ``FRAME_DONE``,
 ``IRQ_ENABLE`` and ``THREAD_ACTIVE`` have one bit a thread, bits 5:0
 (``THREADS`` bits). Their bits 31:6 read 0, and writes to them are ignored.
 
