@@ -62,6 +62,7 @@ if {$::env(CLOCK_TREE_SPEF) ne ""} {
 }
 
 # CELL KINDS
+set kinds {}
 proc cell_kind {inst} {
   set master [$inst getMaster]
   set name [$master getName]
@@ -86,7 +87,6 @@ proc cell_kind {inst} {
   }
   return [dict get $::kinds $name]
 }
-set kinds {}
 
 proc clock_pin {iterm} {
   set name [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
@@ -112,7 +112,7 @@ proc loaded {net} {
   return [expr {[llength [$net getBTerms]] > 0}]
 }
 
-proc report_pin {name} {
+proc print_slew {name} {
   set pin [get_pins $name]
   puts [format "slew %s %.6f" $name [get_property $pin slew_max]]
 }
@@ -146,7 +146,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
         set output [output_net $inst]
         if {[llength $output] && [loaded [lindex $output 0]]} {
           lappend queue [list $clock [lindex $output 0] $part [expr {$level + 1}]]
-          report_pin [lindex $output 1]
+          print_slew [lindex $output 1]
         } else {
           set kind load
         }
@@ -157,7 +157,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
           set kind other
         } else {
           lappend queue [list $clock [lindex $output 0] gated $level]
-          report_pin [lindex $output 1]
+          print_slew [lindex $output 1]
         }
       }
       flop -
@@ -170,7 +170,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
         }
       }
     }
-    report_pin $pin
+    print_slew $pin
     puts "node $clock $part $kind $level $name [[$inst getMaster] getName] $pin $arrival"
   }
   foreach bterm [$net getBTerms] {
