@@ -122,6 +122,13 @@ clean-flow:
 # report holds the layout against.
 REGFILE_ESTIMATE_UM2 = 170040
 SIGNOFF_FULL = build/signoff/full
+# Clock slew at every tree pin: sign-off's 150 ps at the typical corner, and
+# the same drive at the slow one, where the kit's buffers and gate are 1.54
+# times slower at equal load and input slew.
+CLOCK_SLEW_LIMITS = typical=150,slow=230
+CLOCK_SPEF_slow = slow_1p08V_125C
+CLOCK_SPEF_fast = fast_1p32V_m40C
+CLOCK_SPEF_typical = typ_1p20V_25C
 OWN = build/own
 
 .PHONY: signoff signoff-release run-images
@@ -139,6 +146,10 @@ signoff-release: final release-floorplan
 	scripts/regfile_report --netlist $(RESULTS)/1_2_yosys.v --database $(ECO_RESULTS)/6_final.odb \
 	  --spef $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef \
 	  --estimate-um2 $(REGFILE_ESTIMATE_UM2) --work $(OWN)/regfile --output $(OWN)/regfile_report.rst || status=1; \
+	scripts/clock_tree --database $(ECO_RESULTS)/6_final.odb \
+	  $(foreach corner,slow fast typical,--spef-$(corner) $(SIGNOFF_FULL)/parasitics/$(CLOCK_SPEF_$(corner)).spef) \
+	  --arrival-reference signoff/port_clock_arrival.tsv --arrival-tolerance-ns 0.1 \
+	  --slew-limit-ps $(CLOCK_SLEW_LIMITS) --work $(OWN)/clock_tree --output $(OWN)/clock_tree.rst || status=1; \
 	exit $$status
 
 # Pictures of the latest layout for runs/.

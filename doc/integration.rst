@@ -400,6 +400,13 @@ Known limits of the release
 
   Each of the two breaks a memory access rule of the specification, which
   release 1.1's RTL asserts, but the mutant check runs without assertions.
+* The bench's check of a clearing write of ``CONTROL`` takes a discarded
+  frame's TLAST beat to leave the input FIFO's head within one ``clk_cfg``
+  cycle of being taken. The RTL gives three ``clk_core`` edges (21.9 ns) only
+  when no beat of a valid frame waits ahead of it in the FIFO (interface
+  specification, Register map). Behind a first beat that waits for a slot
+  the wait has no bound, and the bench does not send that case around a
+  clearing write.
 * A core register access repeated across the register port's crossing is
   guarded only by an RTL assertion, as the design review's case S6 records.
 * Clock branches whose leaf buffers lie on both sides of the state banks are
