@@ -147,3 +147,55 @@ def icarus(testbench, netlist, work, defines=(), timeout=3600):
     if not binary.is_file() or re.search(r"\berror\b", log, flags=re.I):
         fail(f"iverilog could not build the simulation (log {Path(work, 'compile.log')})")
     return run([require_tool("vvp"), "-n", str(binary)], Path(work, "simulation.log"), timeout)
+
+
+# VERILATOR CELL MODELS
+# Yosys writes each cell from its Liberty function. The clock gate has no
+# function there, so its model is written here: a latch open while CLK is low
+# and an AND, as in the cell's Liberty description (latch_posedge_precontrol).
+# Only the pins of a cell are traced, so that a dump holds one entry per pin.
+CLOCK_GATE_MODEL = """
+module sg13g2_slgcp_1 (GCLK, CLK, GATE, SCE);
+  output GCLK;
+  input CLK;
+  input GATE;
+  input SCE;
+  /*verilator tracing_off*/
+  reg enable_latched;
+  always @(*)
+    if (!CLK) enable_latched = GATE | SCE;
+  assign GCLK = CLK & enable_latched;
+  /*verilator tracing_on*/
+endmodule
+"""
+
+
+def verilator_cell_models(work, used):
+    library = kit_file(STDCELL / "lib/sg13g2_stdcell_typ_1p20V_25C.lib")
+    raw = Path(work, "cells_liberty.v")
+    script = Path(work, "cells.ys")
+    script.write_text(f"read_liberty -ignore_miss_func -ignore_miss_dir {library}\nwrite_verilog -noattr {raw}\n")
+    run([require_tool("yosys"), "-q", "-s", str(script)], Path(work, "cells_yosys.log"), 600)
+    modules = {}
+    text = require_file(raw, "cell models").read_text()
+    for match in re.finditer(r"^module (\w+)\((.*?)\);\n(.*?)^endmodule\n", text, flags=re.S | re.M):
+        name, header, body = match.groups()
+        ports = set(re.findall(r"\w+", header))
+        lines = body.splitlines()
+        declarations = [line for line in lines if re.match(r"\s*(input|output|inout|wire|reg)\b", line)]
+        statements = [line for line in lines if line not in declarations]
+        outer = [line for line in declarations if line.split()[-1].rstrip(";") in ports]
+        inner = [line for line in declarations if line not in outer]
+        outputs = [port for port in ports if re.search(rf"^\s*output\s+(\[.*?\]\s*)?{port};", body, flags=re.M)]
+        undriven = [port for port in outputs if not re.search(rf"\bassign {port} =|\b{port} <?=", body)]
+        if undriven:
+            continue
+        modules[name] = "\n".join([f"module {name}({header});"] + outer + ["  /*verilator tracing_off*/"] + inner
+                                  + statements + ["  /*verilator tracing_on*/", "endmodule", ""])
+    modules["sg13g2_slgcp_1"] = CLOCK_GATE_MODEL.lstrip()
+    missing = sorted(set(used) - set(modules))
+    if missing:
+        fail(f"no simulation model for {', '.join(missing)}")
+    models = Path(work, "cells.v")
+    models.write_text("`timescale 1ns/1ps\n" + "\n".join(modules[name] for name in sorted(used)))
+    return models
