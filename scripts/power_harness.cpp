@@ -1,4 +1,3 @@
-// Runs the bench with a VCD dump of the design over a window of the run or around one.
 #include <cmath>
 #include <cstdint>
 #include <cstdio>

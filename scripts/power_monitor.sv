@@ -1,4 +1,3 @@
-// Stream handshakes of the workload, logged for the power windows.
 `timescale 1ns/1ps
 
 module power_monitor (
