@@ -114,9 +114,26 @@ module bank_arbiter
   );
 
   // READ CAPTURE
-  // Loaded every cycle straight from the SRAM pins, because the macro's
-  // clock to data leaves no room for logic in front of this register.
+  // The macro's clock to data leaves no room for logic in front of this
+  // register, so its D comes straight from the SRAM pins and the clock gate
+  // is its load enable. The gate opens at the end of every cycle that
+  // follows a read. The macro holds its output between reads, so the word
+  // held here equals what a load in every cycle would give.
+  logic read_done;  // SRAM read sampled at the last edge
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= sram_read;
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= sram_read_data;
   end
 

@@ -79,7 +79,23 @@ module op_store
   );
 
   // READ CAPTURE
+  // Gated like the bank capture registers, open at the end of every cycle
+  // that follows a read, with its D straight from the SRAM pins.
+  logic read_done;  // SRAM read sampled at the last edge
+  logic capture_clk;
+
   always_ff @(posedge clk) begin
+    read_done <= sram_read;
+  end
+
+  clock_gate u_capture_gate (
+    .clk(clk),
+    .enable(read_done),
+    .test_enable(test_enable),
+    .gated_clk(capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
     read_data <= sram_read_data;
   end
 
