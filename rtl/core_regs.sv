@@ -4,6 +4,7 @@ module core_regs #(
 ) (
   input  logic                clk,
   input  logic                core_reset_n,
+  input  logic                test_enable,
 
   // CROSSING FROM CLK_CFG
   input  logic                cross_request,
@@ -117,13 +118,19 @@ module core_regs #(
   } state_t;
 
   state_t state;
+  logic   request_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && request_sync) begin
-      request_address <= cross_address;
-      request_write <= cross_write;
-      request_write_data <= cross_write_data;
-    end
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(state == IDLE && request_sync),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= cross_address;
+    request_write <= cross_write;
+    request_write_data <= cross_write_data;
   end
 
   // ADDRESS DECODE
@@ -145,15 +152,21 @@ module core_regs #(
   logic [4:0]  bank_select;      // one-hot bank, banks with reads only
   logic        bank_half;
   logic        direct;           // finishes in the access cycle
+  logic        select_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == DECODE) begin
-      register_select <= register_hit ? 13'(1 << request_address[3:0]) : 13'd0;
-      ops_select <= ops_hit;
-      bank_select <= (bank_hit && !request_write) ? 5'(1 << bank_id) : 5'd0;
-      bank_half <= request_address[0];
-      direct <= !ops_hit && !(bank_hit && !request_write);
-    end
+  clock_gate u_select_gate (
+    .clk(clk),
+    .enable(state == DECODE),
+    .test_enable(test_enable),
+    .gated_clk(select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    register_select <= register_hit ? 13'(1 << request_address[3:0]) : 13'd0;
+    ops_select <= ops_hit;
+    bank_select <= (bank_hit && !request_write) ? 5'(1 << bank_id) : 5'd0;
+    bank_half <= request_address[0];
+    direct <= !ops_hit && !(bank_hit && !request_write);
   end
 
   localparam logic [3:0] REG_CONTROL = 4'h0;
@@ -221,9 +234,6 @@ module core_regs #(
       frame_done <= '0;
       irq_level <= 1'b0;
       load_start <= 1'b0;
-      load_bank <= 2'd0;
-      load_first <= 8'd0;
-      load_count <= 8'd0;
     end else begin
       if (register_write[REG_THREAD_ENABLE]) begin
         thread_enable <= request_write_data[THREADS-1:0];
@@ -237,11 +247,30 @@ module core_regs #(
       irq_level <= |(frame_done & irq_enable);
 
       load_start <= load_accept;
-      if (load_accept) begin
-        load_bank <= request_write_data[1:0];
-        load_first <= request_write_data[15:8];
-        load_count <= request_write_data[23:16];
-      end
+    end
+  end
+
+  // LOAD DESCRIPTOR
+  // The gates of registers with a synchronous clear stay open during the
+  // core reset so that the clear is taken.
+  logic load_clk;
+
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(load_accept || !core_reset_n),
+    .test_enable(test_enable),
+    .gated_clk(load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    if (!core_reset_n) begin
+      load_bank <= 2'd0;
+      load_first <= 8'd0;
+      load_count <= 8'd0;
+    end else begin
+      load_bank <= request_write_data[1:0];
+      load_first <= request_write_data[15:8];
+      load_count <= request_write_data[23:16];
     end
   end
 
@@ -254,35 +283,105 @@ module core_regs #(
   logic [31:0] wake_count;
   logic [31:0] frame_discarded_count;
 
-  assign ready_cycle = $countones(active) >= READY_THREADS;
+  logic        counter_reset;
+  logic        ready_cycles_clk;
+  logic        issued_clk;
+  logic        bank_conflict_clk;
+  logic        write_through_clk;
+  logic        wake_clk;
+  logic        frame_discarded_clk;
 
-  always_ff @(posedge clk) begin
-    if (!core_reset_n || counter_clear) begin
+  assign ready_cycle = $countones(active) >= READY_THREADS;
+  assign counter_reset = !core_reset_n || counter_clear;
+
+  // Each counter has its own gate, open for its event, the clear or the reset
+  clock_gate u_ready_cycles_gate (
+    .clk(clk),
+    .enable(ready_cycle || counter_reset),
+    .test_enable(test_enable),
+    .gated_clk(ready_cycles_clk)
+  );
+
+  always_ff @(posedge ready_cycles_clk) begin
+    if (counter_reset) begin
       perf_ready_cycles <= 32'd0;
+    end else begin
+      perf_ready_cycles <= perf_ready_cycles + 32'd1;
+    end
+  end
+
+  clock_gate u_issued_gate (
+    .clk(clk),
+    .enable((ready_cycle && issued) || counter_reset),
+    .test_enable(test_enable),
+    .gated_clk(issued_clk)
+  );
+
+  always_ff @(posedge issued_clk) begin
+    if (counter_reset) begin
       perf_issued <= 32'd0;
+    end else begin
+      perf_issued <= perf_issued + 32'd1;
+    end
+  end
+
+  clock_gate u_bank_conflict_gate (
+    .clk(clk),
+    .enable(bank_conflict || counter_reset),
+    .test_enable(test_enable),
+    .gated_clk(bank_conflict_clk)
+  );
+
+  always_ff @(posedge bank_conflict_clk) begin
+    if (counter_reset) begin
       bank_conflict_count <= 32'd0;
+    end else begin
+      bank_conflict_count <= bank_conflict_count + 32'd1;
+    end
+  end
+
+  clock_gate u_write_through_gate (
+    .clk(clk),
+    .enable(write_through || counter_reset),
+    .test_enable(test_enable),
+    .gated_clk(write_through_clk)
+  );
+
+  always_ff @(posedge write_through_clk) begin
+    if (counter_reset) begin
       write_through_count <= 32'd0;
+    end else begin
+      write_through_count <= write_through_count + 32'd1;
+    end
+  end
+
+  clock_gate u_wake_gate (
+    .clk(clk),
+    .enable(thread_wake || counter_reset),
+    .test_enable(test_enable),
+    .gated_clk(wake_clk)
+  );
+
+  always_ff @(posedge wake_clk) begin
+    if (counter_reset) begin
       wake_count <= 32'd0;
+    end else begin
+      wake_count <= wake_count + 32'd1;
+    end
+  end
+
+  clock_gate u_frame_discarded_gate (
+    .clk(clk),
+    .enable(frame_discarded || counter_reset),
+    .test_enable(test_enable),
+    .gated_clk(frame_discarded_clk)
+  );
+
+  always_ff @(posedge frame_discarded_clk) begin
+    if (counter_reset) begin
       frame_discarded_count <= 32'd0;
     end else begin
-      if (ready_cycle) begin
-        perf_ready_cycles <= perf_ready_cycles + 32'd1;
-      end
-      if (ready_cycle && issued) begin
-        perf_issued <= perf_issued + 32'd1;
-      end
-      if (bank_conflict) begin
-        bank_conflict_count <= bank_conflict_count + 32'd1;
-      end
-      if (write_through) begin
-        write_through_count <= write_through_count + 32'd1;
-      end
-      if (thread_wake) begin
-        wake_count <= wake_count + 32'd1;
-      end
-      if (frame_discarded) begin
-        frame_discarded_count <= frame_discarded_count + 32'd1;
-      end
+      frame_discarded_count <= frame_discarded_count + 32'd1;
     end
   end
 
@@ -411,12 +510,24 @@ module core_regs #(
   end
 
   // The read data register is loaded only when an access completes and is
-  // held for the cfg side, so it takes no reset.
-  always_ff @(posedge clk) begin
-    if (state == ACCESS && finish) begin
-      cross_read_data <= request_write ? 32'd0 : register_read_data;
+  // held for the cfg side, so it takes no reset. Its gate is the load
+  // enable, and the stopped clock holds the word while clk_cfg samples it.
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(finish),
+    .test_enable(test_enable),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk) begin
+    if (request_write) begin
+      cross_read_data <= 32'd0;
     end else if (state == BANK_CAPTURE) begin
-      cross_read_data <= request_write ? 32'd0 : bank_read_data;
+      cross_read_data <= bank_read_data;
+    end else begin
+      cross_read_data <= register_read_data;
     end
   end
 

@@ -614,6 +614,7 @@ module galium_vdsp
   ) u_core_regs (
     .clk(clk_core),
     .core_reset_n(core_reset_n),
+    .test_enable(scan_en),
     .cross_request(cross_request),
     .cross_write(cross_write),
     .cross_address(cross_address),
