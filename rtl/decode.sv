@@ -8,6 +8,7 @@ module decode
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // scheduler
   input  logic issue_valid,
@@ -288,15 +289,35 @@ module decode
   end
 
   // POINTER UPDATE
-  always_ff @(posedge clk) begin
+  // The pointer file is clocked only in cycles with an issue, and the word
+  // counters also at a wake-up. Each array has one gate for all threads,
+  // because synthesis maps an array to flops only when all its elements
+  // share one clock. Both gates stay open during the core reset so that the
+  // clear is taken.
+  logic pointer_clk;
+  logic word_clk;
+
+  clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(issue_valid || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(pointer_clk)
+  );
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(issue_valid || (wake != '0) || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge pointer_clk) begin
     if (!rst_n) begin
       for (int t = 0; t < THREADS; t++) begin
         coef_pointer[t] <= '0;
         window_pointer[t] <= '0;
         state_pointer[t] <= '0;
         history_pointer[t] <= '0;
-        input_word[t] <= '0;
-        output_word[t] <= '0;
       end
     end else begin
       for (int t = 0; t < THREADS; t++) begin
@@ -305,6 +326,20 @@ module decode
           window_pointer[t] <= wp_next;
           state_pointer[t] <= sp_next;
           history_pointer[t] <= hp_next;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    if (!rst_n) begin
+      for (int t = 0; t < THREADS; t++) begin
+        input_word[t] <= '0;
+        output_word[t] <= '0;
+      end
+    end else begin
+      for (int t = 0; t < THREADS; t++) begin
+        if (issue_valid && issue_select[t]) begin
           input_word[t] <= iw_next;
           output_word[t] <= ow_next;
         end

@@ -252,6 +252,7 @@ module galium_vdsp
   ) u_decode (
     .clk(clk_core),
     .rst_n(core_reset_n),
+    .test_enable(scan_en),
     .issue_valid(issue_valid),
     .issue_thread(issue_thread),
     .issue_select(issue_select),
