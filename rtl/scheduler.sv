@@ -342,6 +342,20 @@ module scheduler
   end
 
   // PER-THREAD STATE
+  // PC and repeat count change only at a wake-up or an issue, so they are
+  // clocked only then. They share one gate for all threads, because
+  // synthesis maps an array to flops only when all its elements share one
+  // clock. The gate stays open during the core reset so that the clear is
+  // taken.
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(issue_valid || (wake_pick != '0) || !rst_n),
+    .test_enable(test_enable),
+    .gated_clk(count_clk)
+  );
+
   for (genvar t = 0; t < THREADS; t++) begin : g_thread
     logic load_op;
     logic op_clk;
@@ -366,8 +380,6 @@ module scheduler
       if (!rst_n) begin
         active[t] <= 1'b0;
         op_valid[t] <= 1'b0;
-        pc[t] <= '0;
-        repeat_count[t] <= '0;
       end else begin
         if (wake_pick[t]) begin
           active[t] <= 1'b1;
@@ -377,21 +389,26 @@ module scheduler
 
         if (wake_pick[t]) begin
           op_valid[t] <= 1'b0;
-          pc[t] <= '0;
-          repeat_count[t] <= '0;
         end else if (load_op) begin
           op_valid[t] <= 1'b1;
-        end else if (issue_select[t]) begin
-          if (needs_fetch[t]) begin
-            op_valid[t] <= 1'b0;
-            pc[t] <= pc[t] + 1'b1;
-            repeat_count[t] <= '0;
-          end else if (is_eof[t]) begin
-            op_valid[t] <= 1'b0;
-            repeat_count[t] <= '0;
-          end else begin
-            repeat_count[t] <= repeat_count[t] + 1'b1;
-          end
+        end else if (issue_select[t] && (needs_fetch[t] || is_eof[t])) begin
+          op_valid[t] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge count_clk) begin
+      if (!rst_n || wake_pick[t]) begin
+        pc[t] <= '0;
+        repeat_count[t] <= '0;
+      end else if (issue_select[t] && !load_op) begin
+        if (needs_fetch[t]) begin
+          pc[t] <= pc[t] + 1'b1;
+          repeat_count[t] <= '0;
+        end else if (is_eof[t]) begin
+          repeat_count[t] <= '0;
+        end else begin
+          repeat_count[t] <= repeat_count[t] + 1'b1;
         end
       end
     end
