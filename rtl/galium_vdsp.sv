@@ -252,6 +252,7 @@ module galium_vdsp
   ) u_decode (
     .clk(clk_core),
     .rst_n(core_reset_n),
+    .test_enable(scan_en),
     .issue_valid(issue_valid),
     .issue_thread(issue_thread),
     .issue_select(issue_select),
@@ -614,6 +615,7 @@ module galium_vdsp
   ) u_core_regs (
     .clk(clk_core),
     .core_reset_n(core_reset_n),
+    .test_enable(scan_en),
     .cross_request(cross_request),
     .cross_write(cross_write),
     .cross_address(cross_address),
