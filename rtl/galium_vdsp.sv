@@ -500,6 +500,7 @@ module galium_vdsp
     .clk(clk_core),
     .core_reset_n(core_reset_n),
     .core_reset_async_n(core_reset_async_n),
+    .test_enable(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tuser(s_axis_tuser),
     .s_axis_tlast(s_axis_tlast),

@@ -5,6 +5,7 @@ module stream_in #(
   input  logic                clk,
   input  logic                core_reset_n,
   input  logic                core_reset_async_n,
+  input  logic                test_enable,
 
   // INPUT STREAM
   input  logic [63:0]         s_axis_tdata,
@@ -61,20 +62,36 @@ module stream_in #(
   assign beat_in = pin_valid && pin_ready;
 
   // SKID FIFO
-  logic [63:0]             fifo_data [DEPTH];
-  logic [3:0]              fifo_band [DEPTH];
-  logic                    fifo_last [DEPTH];
+  logic [63:0]             entry_data [DEPTH];
+  logic [3:0]              entry_band [DEPTH];
+  logic                    entry_last [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   fifo_count;
   logic                    fifo_pop;
 
-  always_ff @(posedge clk) begin
-    if (beat_in) begin
-      fifo_data[write_pointer] <= pin_data;
-      fifo_band[write_pointer] <= pin_band;
-      fifo_last[write_pointer] <= pin_last;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] fifo_data;
+    logic [3:0]  fifo_band;
+    logic        fifo_last;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_in && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data <= pin_data;
+      fifo_band <= pin_band;
+      fifo_last <= pin_last;
     end
+
+    assign entry_data[entry] = fifo_data;
+    assign entry_band[entry] = fifo_band;
+    assign entry_last[entry] = fifo_last;
   end
 
   always_ff @(posedge clk) begin
@@ -136,9 +153,9 @@ module stream_in #(
   logic [3:0]  request_band;
   logic        written_delayed;
 
-  assign head_data = fifo_data[read_pointer];
-  assign head_band = fifo_band[read_pointer];
-  assign head_last = fifo_last[read_pointer];
+  assign head_data = entry_data[read_pointer];
+  assign head_band = entry_band[read_pointer];
+  assign head_last = entry_last[read_pointer];
   assign head_valid = fifo_count != '0;
 
   assign open_by_band = 16'(band_open);
@@ -191,6 +208,8 @@ module stream_in #(
   end
 
   // WRITE REQUEST
+  logic request_clk;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       frame_req <= 1'b0;
@@ -201,12 +220,17 @@ module stream_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_free && head_write) begin
-      frame_address <= head_address;
-      frame_write_data <= head_data;
-      request_band <= head_first ? head_band : current_band;
-    end
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(request_free && head_write),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    frame_address <= head_address;
+    frame_write_data <= head_data;
+    request_band <= head_first ? head_band : current_band;
   end
 
   assign frame_write = 1'b1;
