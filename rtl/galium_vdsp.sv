@@ -527,6 +527,7 @@ module galium_vdsp
     .clk(clk_core),
     .core_reset_n(core_reset_n),
     .core_reset_async_n(core_reset_async_n),
+    .test_enable(scan_en),
     .m_axis_tdata(m_axis_tdata),
     .m_axis_tuser(m_axis_tuser),
     .m_axis_tlast(m_axis_tlast),

@@ -5,6 +5,7 @@ module stream_out #(
   input  logic         clk,
   input  logic         core_reset_n,
   input  logic         core_reset_async_n,
+  input  logic         test_enable,
 
   // OUTPUT STREAM
   output logic [63:0]  m_axis_tdata,
@@ -46,14 +47,22 @@ module stream_out #(
   logic [QUEUE_COUNT_BITS-1:0]   queue_count;
   logic                          queue_valid;
   logic                          queue_pop;
+  logic                          queue_clk;
 
   assign queue_valid = queue_count != '0;
 
-  always_ff @(posedge clk) begin
-    if (half_ready) begin
-      queue_band[queue_write_pointer] <= ready_band;
-      queue_half[queue_write_pointer] <= ready_half;
-    end
+  // One gate serves the whole queue, because an entry has too few flops to
+  // pay for a gate of its own. The entry select stays at D.
+  clock_gate u_queue_gate (
+    .clk(clk),
+    .enable(half_ready),
+    .test_enable(test_enable),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    queue_band[queue_write_pointer] <= ready_band;
+    queue_half[queue_write_pointer] <= ready_half;
   end
 
   always_ff @(posedge clk) begin
@@ -146,6 +155,7 @@ module stream_out #(
   logic [3:0] return_band [3];
   logic       return_half [3];
   logic       return_last [3];
+  logic       return_clk;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -155,7 +165,17 @@ module stream_out #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The tags shift only while a request is presented or a word is in the
+  // first two stages, which covers every word that reaches the FIFO. The
+  // request stands in for the grant, which comes late.
+  clock_gate u_return_gate (
+    .clk(clk),
+    .enable(frame_req || return_valid[1:0] != 2'd0),
+    .test_enable(test_enable),
+    .gated_clk(return_clk)
+  );
+
+  always_ff @(posedge return_clk) begin
     return_band[0] <= read_band;
     return_half[0] <= read_half;
     return_last[0] <= read_word == 2'd3;
@@ -167,10 +187,10 @@ module stream_out #(
   end
 
   // WORD FIFO
-  logic [63:0]             fifo_data [DEPTH];
-  logic [3:0]              fifo_band [DEPTH];
-  logic                    fifo_half [DEPTH];
-  logic                    fifo_last [DEPTH];
+  logic [63:0]             entry_data [DEPTH];
+  logic [3:0]              entry_band [DEPTH];
+  logic                    entry_half [DEPTH];
+  logic                    entry_last [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   fifo_count;
@@ -178,13 +198,31 @@ module stream_out #(
 
   assign fifo_write = return_valid[2];
 
-  always_ff @(posedge clk) begin
-    if (fifo_write) begin
-      fifo_data[write_pointer] <= frame_read_data;
-      fifo_band[write_pointer] <= return_band[2];
-      fifo_half[write_pointer] <= return_half[2];
-      fifo_last[write_pointer] <= return_last[2];
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] fifo_data;
+    logic [3:0]  fifo_band;
+    logic        fifo_half;
+    logic        fifo_last;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(fifo_write && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data <= frame_read_data;
+      fifo_band <= return_band[2];
+      fifo_half <= return_half[2];
+      fifo_last <= return_last[2];
     end
+
+    assign entry_data[entry] = fifo_data;
+    assign entry_band[entry] = fifo_band;
+    assign entry_half[entry] = fifo_half;
+    assign entry_last[entry] = fifo_last;
   end
 
   always_ff @(posedge clk) begin
@@ -222,8 +260,8 @@ module stream_out #(
 
   always_ff @(posedge clk) begin
     if (data_pop) begin
-      m_axis_tdata <= fifo_data[read_pointer];
-      output_half <= fifo_half[read_pointer];
+      m_axis_tdata <= entry_data[read_pointer];
+      output_half <= entry_half[read_pointer];
     end
   end
 
@@ -232,8 +270,8 @@ module stream_out #(
       m_axis_tuser <= 4'd0;
       m_axis_tlast <= 1'b0;
     end else if (data_pop) begin
-      m_axis_tuser <= fifo_band[read_pointer];
-      m_axis_tlast <= fifo_last[read_pointer];
+      m_axis_tuser <= entry_band[read_pointer];
+      m_axis_tlast <= entry_last[read_pointer];
     end
   end
 
