@@ -553,6 +553,7 @@ module galium_vdsp
     .clk(clk_core),
     .core_reset_n(core_reset_n),
     .core_reset_async_n(core_reset_async_n),
+    .test_enable(scan_en),
     .ld_data(ld_data),
     .ld_valid(ld_valid),
     .ld_ready(ld_ready),

@@ -3,6 +3,7 @@ module load_port (
   input  logic         clk,
   input  logic         core_reset_n,
   input  logic         core_reset_async_n,
+  input  logic         test_enable,
 
   // DMA BEATS
   input  logic [31:0]  ld_data,
@@ -77,16 +78,28 @@ module load_port (
   assign beat_in = pin_valid && pin_ready;
 
   // BEAT FIFO
-  logic [31:0]             fifo_data [DEPTH];
+  logic [31:0]             entry_data [DEPTH];
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] read_pointer;
   logic [COUNT_BITS-1:0]   fifo_count;
   logic                    fifo_pop;
 
-  always_ff @(posedge clk) begin
-    if (beat_in) begin
-      fifo_data[write_pointer] <= pin_data;
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] fifo_data;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(beat_in && write_pointer == POINTER_BITS'(entry)),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_data <= pin_data;
     end
+
+    assign entry_data[entry] = fifo_data;
   end
 
   always_ff @(posedge clk) begin
@@ -114,12 +127,23 @@ module load_port (
   logic       next_high;    // next beat goes to the high half
   logic       request_granted;
   logic       request_high;
+  logic [3:0] request_valid;   // one bit per bank
+  logic       descriptor_clk;
 
   assign start = load_start && !load_busy;
   assign beats_next = beats_open - 10'(beat_in);
   assign load_busy = load_remaining != 9'd0;
 
-  always_ff @(posedge clk) begin
+  // The FIFO and request flags stand in for the pop and the grant, which
+  // come late. The fields keep their own enables at D.
+  clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(!core_reset_n || load_start || beat_in || fifo_count != '0 || request_valid != 4'd0),
+    .test_enable(test_enable),
+    .gated_clk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk) begin
     if (!core_reset_n) begin
       load_remaining <= 9'd0;
       beats_open <= 10'd0;
@@ -166,11 +190,11 @@ module load_port (
   end
 
   // WRITE REQUEST
-  logic [3:0]  request_valid;   // one bit per bank
   logic [7:0]  request_address;
   logic [31:0] request_data;
   logic        request_free;
   logic [3:0]  bank_grant;
+  logic        request_clk;
 
   assign bank_grant = {state1_grant, state0_grant, coef1_grant, coef0_grant};
   assign request_granted = |(request_valid & bank_grant);
@@ -185,12 +209,17 @@ module load_port (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fifo_pop) begin
-      request_address <= next_word;
-      request_data <= fifo_data[read_pointer];
-      request_high <= next_high;
-    end
+  clock_gate u_request_gate (
+    .clk(clk),
+    .enable(fifo_pop),
+    .test_enable(test_enable),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_address <= next_word;
+    request_data <= entry_data[read_pointer];
+    request_high <= next_high;
   end
 
   // BANK PORTS
