@@ -75,3 +75,84 @@ proc ::buffer_slow_branches {limit reach prefix} {
   }
   return $added
 }
+
+# The gate or port at the top of the clock domain that drives net: the first
+# driver above it that is not a buffer.
+proc ::clock_domain {net} {
+  while 1 {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      return [expr {$driver eq "" ? [$net getName] : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Registers whose clock net's driver is over reach (um) away move to the
+# nearest net of the same domain whose buffer drives registers only, has
+# room under the fanout limit and stands within reach of them. Returns the
+# number moved.
+proc ::move_stray_sinks {reach fanout_limit} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set reach [expr {$reach * $units}]
+  set leaves {}
+  set strays {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver {}
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        if {[[[$iterm getInst] getMaster] isSequential] && ![string match *lgcp* [[[$iterm getInst] getMaster] getName]]} {
+          lappend registers $iterm
+        } else {
+          incr others
+        }
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    if {!$others} {
+      lappend leaves [list $net $driver_x $driver_y [llength $registers] [clock_domain $net]]
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend strays [list $iterm $net $x $y]
+      }
+    }
+  }
+  set moved 0
+  foreach stray $strays {
+    lassign $stray iterm net x y
+    set domain [clock_domain $net]
+    set best {}
+    set best_distance $reach
+    set index 0
+    foreach leaf $leaves {
+      lassign $leaf leaf_net leaf_x leaf_y count leaf_domain
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$leaf_net ne $net && $count < $fanout_limit && $distance <= $best_distance && $leaf_domain eq $domain} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    if {$best eq ""} continue
+    set leaf [lindex $leaves $best]
+    $iterm disconnect
+    $iterm connect [lindex $leaf 0]
+    lset leaves $best 3 [expr {[lindex $leaf 3] + 1}]
+    incr moved
+  }
+  return $moved
+}

@@ -101,6 +101,64 @@ foreach inst [$block getInsts] {
   puts "Clock: [$inst getName] clocked through [$buffer getName]"
 }
 
+# CLOCK ENTRY
+# The tree's root buffer sits at the centre of its sinks, above the state
+# banks, and the wire from the clk_core pin on the south edge runs round the
+# banks (1,693 um routed in release 1.1), so the pin's own driver gave its
+# input 440 ps of slew at the typical corner. A buffer at the pin takes that
+# wire, and a repeater in the corridor beside the banks halves it.
+set entry_master [[ord::get_db] findMaster sg13g2_buf_16]
+set core [$block getCoreArea]
+foreach clock_port {clk_core} {
+  set bterm [$block findBTerm $clock_port]
+  set net [$bterm getNet]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {max([$core yMin], min([$core yMax], ([$pin_box yMin] + [$pin_box yMax]) / 2))}]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  set entry [lindex [branch_clock_net $net $entry_master [list $sinks] clkbuf_entry] 0]
+  $entry setLocation $pin_x $pin_y
+  set entry_net [[$entry findITerm X] getNet]
+
+  # Sinks beyond the reach go behind the repeater, which stands past the east
+  # or west edge of the first macro on the way north, halfway up it.
+  set reach [expr {500 * $units}]
+  set far {}
+  foreach iterm [$entry_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {![llength $far]} continue
+  set repeater_x $pin_x
+  set repeater_y [expr {$pin_y + $reach / 2}]
+  set lowest {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$pin_x < [$box xMin] || $pin_x > [$box xMax] || [$box yMin] < $pin_y} continue
+    if {$lowest eq "" || [$box yMin] < [$lowest yMin]} {
+      set lowest $box
+    }
+  }
+  if {$lowest ne ""} {
+    set east [expr {[$lowest xMax] + 25 * $units}]
+    set west [expr {[$lowest xMin] - 25 * $units}]
+    set repeater_x [expr {$east - $pin_x < $pin_x - $west ? $east : $west}]
+    set repeater_y [expr {([$lowest yMin] + [$lowest yMax]) / 2}]
+  }
+  set repeater [lindex [branch_clock_net $entry_net $entry_master [list $far] clkbuf_entry] 0]
+  $repeater setLocation $repeater_x $repeater_y
+  puts [format "Clock entry: %s buffered at the pin, %d sinks behind a repeater at %.1f %.1f um" \
+    $clock_port [llength $far] [expr {double($repeater_x) / $units}] [expr {double($repeater_y) / $units}]]
+}
+
 # CONSTRAINTS
 # The port budgets count from the built tree's mean arrival, so the constraints
 # are read again before timing repair.
@@ -117,6 +175,53 @@ puts "Slow clock branches: $added buffers added"
 if {$added} {
   estimate_parasitics -placement
 }
+
+# GATE OUTPUTS
+# The kit's only clock gate with a test enable, sg13g2_slgcp_1, reaches
+# 150 ps of slew at the typical corner at about 35 fF, and the tree builder
+# can hang the top of a gated subtree, or a group of flops, 100 um or more
+# from it (register-file rows reached 240 ps at the slow corner, routed, in
+# release 1.1). A gate whose output edge is slower than 0.15 ns here drives
+# a buffer beside it, which drives the gate's old load.
+set gate_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set buffered 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  if {$net eq "NULL"} continue
+  set slowest 0.0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {$slowest <= 0.15} continue
+  set buffer [lindex [branch_clock_net $net $gate_buffer [list $sinks] clkbuf_gate] 0]
+  lassign [$output getAvgXY] found x y
+  $buffer setLocation $x $y
+  incr buffered
+}
+puts "Clock gate outputs: $buffered buffered"
+if {$buffered} {
+  estimate_parasitics -placement
+}
+
+# STRAY REGISTERS AND LONG CLOCK WIRES
+# With most registers behind gates, the free tree's sinks are sparse, and the
+# tree builder hung lone registers (the SRAM read flags) on nets that cross
+# the die: one net joined the frame buffer's and coefficient bank 0's, 870 um
+# apart, at 650 ps of slew. Such a register moves to the nearest leaf of its
+# own domain with room (150 um, then 300 um away), and clock wires still longer than 300 um get
+# repeaters.
+set moved [expr {[move_stray_sinks 150 $fanout_limit] + [move_stray_sinks 300 $fanout_limit]}]
+puts "Clock: $moved stray registers moved to nearer leaves"
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length 300
+estimate_parasitics -placement
 
 # TIMING REPAIR
 # Hold takes 0.15 ns of margin here against the 0.05 ns of later stages. The
