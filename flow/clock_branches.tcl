@@ -156,3 +156,191 @@ proc ::move_stray_sinks {reach fanout_limit} {
   }
   return $moved
 }
+
+# Clock pins (dbITerm) of the registers that capture an input port or launch
+# an output port of the given name patterns.
+proc ::port_register_clocks {patterns} {
+  set clocks {}
+  foreach port [get_ports $patterns] {
+    if {[get_property $port direction] eq "input"} {
+      set pins [get_fanout -from $port -endpoints_only -flat]
+    } else {
+      set pins [get_fanin -to $port -startpoints_only -flat]
+    }
+    foreach pin $pins {
+      if {[sta::Pin_is_top_level_port $pin]} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+      set clock [$inst findITerm CLK]
+      if {$clock ne "NULL" && [lsearch -exact $clocks $clock] < 0} {
+        lappend clocks $clock
+      }
+    }
+  }
+  return $clocks
+}
+
+proc ::mean_port_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $iterms]}
+}
+
+# Takes out the drivers of the given clock nets that are left without
+# loads, and the buffers above them that this leaves without loads.
+proc ::remove_idle_clock_buffers {nets} {
+  set removed 0
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} continue
+    set driver {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || $driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input ne "NULL"} {
+      lappend nets $input
+    }
+  }
+  return $removed
+}
+
+# The registers of one port interface leave their leaves for a branch of
+# their own: leaf buffers by place, eight registers each, behind one buffer
+# at their centre, which hangs on the net of the free tree whose arrival
+# brings the registers' mean closest to the target (ns, as timed now). The
+# branch moves to another net until the mean is within tolerance, at most
+# four times. Returns the mean reached.
+proc ::branch_port_registers {name clocks domain target tolerance} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+  # Leaves and their trunk buffer
+  set pins {}
+  foreach iterm $clocks {
+    lassign [$iterm getAvgXY] found x y
+    lappend pins [list $x $y $iterm]
+  }
+  set trunk [odb::dbInst_create $block $trunk_master "clkbuf_port_$name"]
+  set trunk_net [odb::dbNet_create $block "clknet_port_$name"]
+  $trunk_net setSigType CLOCK
+  [$trunk findITerm X] connect $trunk_net
+  set sum_x 0
+  set sum_y 0
+  set index 0
+  set left {}
+  foreach group [groups_by_place $pins 8 [expr {20 * $units}]] {
+    set leaf [odb::dbInst_create $block $leaf_master "clkbuf_port_${name}_[incr index]"]
+    set leaf_net [odb::dbNet_create $block "clknet_port_${name}_$index"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $trunk_net
+    [$leaf findITerm X] connect $leaf_net
+    set group_x 0
+    set group_y 0
+    foreach pin $group {
+      lassign $pin x y iterm
+      lappend left [$iterm getNet]
+      $iterm disconnect
+      $iterm connect $leaf_net
+      incr group_x $x
+      incr group_y $y
+    }
+    set group_x [expr {$group_x / [llength $group]}]
+    set group_y [expr {$group_y / [llength $group]}]
+    $leaf setLocation $group_x $group_y
+    $leaf setPlacementStatus PLACED
+    incr sum_x $group_x
+    incr sum_y $group_y
+  }
+  set trunk_x [expr {$sum_x / $index}]
+  set trunk_y [expr {$sum_y / $index}]
+  $trunk setLocation $trunk_x $trunk_y
+  $trunk setPlacementStatus PLACED
+  remove_idle_clock_buffers [lsort -unique $left]
+
+  # Candidate taps: nets of the domain driven by a buffer or by the clock
+  # port, with room for one more sink
+  set taps {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || $net eq $trunk_net} continue
+    set driver {}
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks >= 8} continue
+    if {$driver ne ""} {
+      if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+      if {[string match clkbuf_port_* [[$driver getInst] getName]]} continue
+      lassign [$driver getAvgXY] found x y
+      set pin [get_pins [[$driver getInst] getName]/X]
+      set arrival [get_property $pin arrival_max_rise]
+    } elseif {[llength [$net getBTerms]]} {
+      lassign [[[lindex [$net getBTerms] 0] getBBox] ll] x y
+      set arrival 0.0
+    } else {
+      continue
+    }
+    if {[clock_domain $net] ne $domain} continue
+    lappend taps [list $net $arrival $x $y]
+  }
+
+  # Tap by arrival, nearer taps first among equals, within 700 um
+  set wanted [expr {$target - 0.25}]
+  set tap {}
+  set kept {}
+  for {set round 0} {$round < 6} {incr round} {
+    set best {}
+    set best_cost 1e9
+    foreach candidate $taps {
+      lassign $candidate net arrival x y
+      set distance [expr {double(abs($x - $trunk_x) + abs($y - $trunk_y)) / $units}]
+      set cost [expr {abs($arrival - $wanted) + 0.0001 * $distance}]
+      if {$distance <= 700 && $cost < $best_cost} {
+        set best $candidate
+        set best_cost $cost
+      }
+    }
+    if {$best eq "" || $best eq $tap} break
+    if {$tap ne ""} {
+      [$trunk findITerm A] disconnect
+    }
+    set tap $best
+    [$trunk findITerm A] connect [lindex $tap 0]
+    estimate_parasitics -placement
+    set reached [mean_port_arrival $clocks]
+    if {$kept eq "" || abs($reached - $target) < abs([lindex $kept 1] - $target)} {
+      set kept [list $tap $reached]
+    }
+    if {abs($reached - $target) <= $tolerance} break
+    set wanted [expr {$wanted - ($reached - $target)}]
+  }
+  lassign $kept best reached
+  if {$best ne $tap} {
+    [$trunk findITerm A] disconnect
+    [$trunk findITerm A] connect [lindex $best 0]
+    estimate_parasitics -placement
+    set tap $best
+  }
+  puts [format "Clock: %s port registers (%d) behind %d leaves on %s, mean arrival %.3f ns for %.3f" \
+    $name [llength $clocks] $index [[lindex $tap 0] getName] $reached $target]
+  return $reached
+}

@@ -223,6 +223,41 @@ estimate_parasitics -placement
 repair_clock_nets -max_wire_length 300
 estimate_parasitics -placement
 
+# PORT REGISTERS
+# The chip balances its clock to the port registers with release 1.1's
+# insertion delay, so each interface's registers keep their arrival there.
+# With most registers now gated, the tree builder's delay buffers and the
+# clock entry moved them 0.1 to 0.4 ns later. Each interface gets a branch of
+# its own, hung where its mean arrival at the slow corner meets release
+# 1.0's at this stage (the same tree as release 1.1's), as timed without the
+# derates. The figures are placement estimates and sit about 0.2 ns under the
+# routed ones, so they are compared with the estimate of the same stage.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set targets {}
+set file [open $::env(GALIUM_FLOW)/port_clock_arrival_cts.tsv]
+while {[gets $file line] >= 0} {
+  lassign [split $line "\t"] interface clock corner count low mean high
+  if {$corner eq "slow"} {
+    dict set targets $interface [list $clock $mean]
+  }
+}
+close $file
+foreach {interface patterns} {s_axis s_axis_* m_axis m_axis_* ld ld_* cfg/irq {cfg_* irq_*}} {
+  lassign [dict get $targets $interface] clock target
+  set clocks [port_register_clocks $patterns]
+  set reached [mean_port_arrival $clocks]
+  if {abs($reached - $target) > 0.03} {
+    branch_port_registers [string map {/ _} $interface] $clocks $clock $target 0.03
+  } else {
+    puts [format "Clock: %s port registers at %.3f ns for %.3f" $interface $reached $target]
+  }
+}
+source $::env(GALIUM_SDC)
+estimate_parasitics -placement
+
 # TIMING REPAIR
 # Hold takes 0.15 ns of margin here against the 0.05 ns of later stages. The
 # routed clock wires moved hold by up to 0.09 ns, and each pass of hold repair
