@@ -218,18 +218,13 @@ proc ::remove_idle_clock_buffers {nets} {
 }
 
 # The registers of one port interface leave their leaves for a branch of
-# their own: leaf buffers by place, eight registers each, behind one buffer
-# at their centre, which hangs on the net of the free tree whose arrival
-# brings the registers' mean closest to the target (ns, as timed now). The
-# branch moves to another net until the mean is within tolerance, at most
-# four times. Returns the mean reached.
-proc ::branch_port_registers {name clocks domain target tolerance} {
+# their own: leaf buffers by place, eight registers each, behind one trunk
+# buffer at their centre. Returns the trunk buffer, still unconnected.
+proc ::build_port_branch {name clocks} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
   set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-
-  # Leaves and their trunk buffer
   set pins {}
   foreach iterm $clocks {
     lassign [$iterm getAvgXY] found x y
@@ -266,14 +261,30 @@ proc ::branch_port_registers {name clocks domain target tolerance} {
     incr sum_x $group_x
     incr sum_y $group_y
   }
-  set trunk_x [expr {$sum_x / $index}]
-  set trunk_y [expr {$sum_y / $index}]
-  $trunk setLocation $trunk_x $trunk_y
+  $trunk setLocation [expr {$sum_x / $index}] [expr {$sum_y / $index}]
   $trunk setPlacementStatus PLACED
   remove_idle_clock_buffers [lsort -unique $left]
+  puts "Clock: $name port registers ([llength $clocks]) behind $index leaves"
+  return $trunk
+}
 
-  # Candidate taps: nets of the domain driven by a buffer or by the clock
-  # port, with room for one more sink
+# Hangs a port branch's trunk buffer on the net of the domain's free tree
+# whose arrival brings the registers' mean closest to the target (ns, as
+# timed now), among nets with room for one more sink within 700 um, and
+# moves it until the mean is within tolerance, at most six times. Returns
+# the mean reached.
+proc ::tap_port_branch {trunk clocks domain target tolerance} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set trunk_net [[$trunk findITerm X] getNet]
+  lassign [$trunk getLocation] trunk_x trunk_y
+  set input [$trunk findITerm A]
+  set start [$input getNet]
+  if {$start ne "NULL"} {
+    $input disconnect
+    estimate_parasitics -placement
+  }
+
   set taps {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || $net eq $trunk_net} continue
@@ -291,19 +302,18 @@ proc ::branch_port_registers {name clocks domain target tolerance} {
       if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
       if {[string match clkbuf_port_* [[$driver getInst] getName]]} continue
       lassign [$driver getAvgXY] found x y
-      set pin [get_pins [[$driver getInst] getName]/X]
-      set arrival [get_property $pin arrival_max_rise]
+      set arrival [get_property [get_pins [[$driver getInst] getName]/X] arrival_max_rise]
     } elseif {[llength [$net getBTerms]]} {
       lassign [[[lindex [$net getBTerms] 0] getBBox] ll] x y
       set arrival 0.0
     } else {
       continue
     }
-    if {[clock_domain $net] ne $domain} continue
-    lappend taps [list $net $arrival $x $y]
+    set distance [expr {double(abs($x - $trunk_x) + abs($y - $trunk_y)) / $units}]
+    if {$distance > 700 || [clock_domain $net] ne $domain} continue
+    lappend taps [list $net $arrival $distance]
   }
 
-  # Tap by arrival, nearer taps first among equals, within 700 um
   set wanted [expr {$target - 0.25}]
   set tap {}
   set kept {}
@@ -311,20 +321,19 @@ proc ::branch_port_registers {name clocks domain target tolerance} {
     set best {}
     set best_cost 1e9
     foreach candidate $taps {
-      lassign $candidate net arrival x y
-      set distance [expr {double(abs($x - $trunk_x) + abs($y - $trunk_y)) / $units}]
+      lassign $candidate net arrival distance
       set cost [expr {abs($arrival - $wanted) + 0.0001 * $distance}]
-      if {$distance <= 700 && $cost < $best_cost} {
+      if {$cost < $best_cost} {
         set best $candidate
         set best_cost $cost
       }
     }
     if {$best eq "" || $best eq $tap} break
     if {$tap ne ""} {
-      [$trunk findITerm A] disconnect
+      $input disconnect
     }
     set tap $best
-    [$trunk findITerm A] connect [lindex $tap 0]
+    $input connect [lindex $tap 0]
     estimate_parasitics -placement
     set reached [mean_port_arrival $clocks]
     if {$kept eq "" || abs($reached - $target) < abs([lindex $kept 1] - $target)} {
@@ -335,12 +344,11 @@ proc ::branch_port_registers {name clocks domain target tolerance} {
   }
   lassign $kept best reached
   if {$best ne $tap} {
-    [$trunk findITerm A] disconnect
-    [$trunk findITerm A] connect [lindex $best 0]
+    $input disconnect
+    $input connect [lindex $best 0]
     estimate_parasitics -placement
-    set tap $best
   }
-  puts [format "Clock: %s port registers (%d) behind %d leaves on %s, mean arrival %.3f ns for %.3f" \
-    $name [llength $clocks] $index [[lindex $tap 0] getName] $reached $target]
+  puts [format "Clock: %s on %s, port registers' mean arrival %.3f ns for %.3f" \
+    [$trunk getName] [[lindex $best 0] getName] $reached $target]
   return $reached
 }

@@ -245,14 +245,23 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+set branches {}
 foreach {interface patterns} {s_axis s_axis_* m_axis m_axis_* ld ld_* cfg/irq {cfg_* irq_*}} {
   lassign [dict get $targets $interface] clock target
   set clocks [port_register_clocks $patterns]
-  set reached [mean_port_arrival $clocks]
-  if {abs($reached - $target) > 0.03} {
-    branch_port_registers [string map {/ _} $interface] $clocks $clock $target 0.03
-  } else {
-    puts [format "Clock: %s port registers at %.3f ns for %.3f" $interface $reached $target]
+  set trunk [build_port_branch [string map {/ _} $interface] $clocks]
+  lappend branches [list $trunk $clocks $clock $target]
+  tap_port_branch $trunk $clocks $clock $target 0.03
+}
+
+# Legalizing the new buffers moves them, so each branch is timed again and
+# moved to another tap where that took it out of tolerance.
+detailed_placement
+estimate_parasitics -placement
+foreach branch $branches {
+  lassign $branch trunk clocks clock target
+  if {abs([mean_port_arrival $clocks] - $target) > 0.03} {
+    tap_port_branch $trunk $clocks $clock $target 0.03
   }
 }
 source $::env(GALIUM_SDC)
