@@ -150,6 +150,8 @@ signoff-release: final release-floorplan
 	  $(foreach corner,slow fast typical,--spef-$(corner) $(SIGNOFF_FULL)/parasitics/$(CLOCK_SPEF_$(corner)).spef) \
 	  --arrival-reference signoff/port_clock_arrival.tsv --arrival-tolerance-ns 0.1 \
 	  --slew-limit-ps $(CLOCK_SLEW_LIMITS) --work $(OWN)/clock_tree --output $(OWN)/clock_tree.rst || status=1; \
+	scripts/power_estimate --database $(ECO_RESULTS)/6_final.odb --spef $(SIGNOFF_FULL)/parasitics/$(CLOCK_SPEF_typical).spef \
+	  --window-reference signoff/window_power.txt --work $(OWN)/power --threads $(NUM_CORES) || status=1; \
 	exit $$status
 
 # Pictures of the latest layout for runs/.

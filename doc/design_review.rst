@@ -293,8 +293,9 @@ Release 1.1 adds ``EVENT_FRAME_DISCARDED`` as a functional ECO on release
 requirements, the plan's ECO section and the built design (interface
 specification, ``stream_in``, ``core_regs``, ``cfg_port``, the scan stitching
 and the run records) and worked cases through them. Rows E1 to E7 keep what
-was shown. The bench runs named below are those of the patched copy of the
-RTL and bench that ``eco/`` makes.
+was shown. The bench runs named below were those of the patched copy of the
+RTL and bench that release 1.1's ``eco/`` made; release 1.2's sources hold
+both patches.
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +374,78 @@ RTL and bench that ``eco/`` makes.
      - The counter's checks go into the ``discard``, ``reset_core`` and
        ``regport`` runs.
      - Every bench run on the patched RTL
+
+Release 1.2: power recovery
+---------------------------
+
+Release 1.2 is a new implementation of release 1.1's function that must draw
+at most 24.0 mW over the ``workload`` run. One reviewer with no part in the
+plan read the requirements, the plan's power section and the built design
+(the clock gates in the RTL, the clock-tree stage and its post-tree steps,
+the sign-off configurations, the kit's clock-gate Liberty and the run
+records) and ran the locked bench once on RTL to count the workload's
+cycles. Rows P1 to P5 keep what was shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A cloned gate cannot drive a leaf of eight flops. Only
+       ``sg13g2_slgcp_1`` has a test enable, and eight scan flops with 80 to
+       90 um of wire come to about 38 fF: 165 ps of slew at typical and
+       0.25 ns at slow. The post-tree passes split only nets that clock
+       buffers drive.
+     - serious
+     - No gate is cloned. A gate whose output edge is over 0.15 ns at the
+       tree stage drives one buffer beside it, and the tree builder puts
+       its own buffers below every gate.
+     - ``scripts/clock_tree``'s slew check at every tree pin, 150 ps at
+       typical and 230 ps at slow, in ``make signoff`` (run 18 at the tree
+       stage, the final run routed); sign-off's clocks and electrical checks
+   * - P2
+     - The workload is almost all idle: the frame sets take about 2,800 of
+       its 83,218 cycles. Sign-off averages the whole run, so 33.9 mW is
+       nearly idle power, and gates cloned for the active cycles would add
+       always-toggling clock pins and save little.
+     - serious
+     - The baseline separates the idle part from the frame-set window. Gates
+       stop the registers that load only on an enable, which is where idle
+       power goes; the target is 24.0 mW over the whole run, and the window
+       must not draw more than release 1.1's.
+     - runs/run17_power_baseline.rst; sign-off's ``power_mw`` goal;
+       ``scripts/power_estimate``'s window check in ``make signoff``
+   * - P3
+     - Sign-off's power check cannot run on the tree database, since its
+       extraction needs routed nets, so judging ideas by sign-off would
+       need a full route each.
+     - moderate
+     - ``scripts/power_estimate`` runs the locked bench on a database's
+       netlist and reports power from placement parasitics, calibrated on
+       run 17 (33.71 mW against sign-off's 33.90 with the same SPEF, a
+       ratio of 1.018 from the tree stage to sign-off).
+     - runs/run17_power_baseline.rst and run 18
+   * - P4
+     - Chip selects, held SRAM inputs, multiplier operands and op registers
+       are already gated in release 1.1, so two of the four planned measures
+       would save nothing.
+     - moderate
+     - Those measures were dropped. The registers really clocked every
+       cycle, found by unit in the baseline, were gated instead.
+     - The baseline's table by unit; run 18's free-tree counts
+   * - P5
+     - A shorter tree breaks the drop-in claim: the chip balances its clock
+       to the block's port registers with the block's insertion delay, and a
+       1.5 ns tree would clock them 0.83 ns early.
+     - moderate
+     - Each interface's port registers get a clock branch of their own,
+       hung at the tree stage where their mean arrival meets release
+       1.0's (release 1.1 kept that tree).
+     - ``scripts/clock_tree``'s arrival check against release 1.1's routed
+       figures, within 0.1 ns at slow and fast, in ``make signoff``; the
+       views' clock latency against release 1.1's

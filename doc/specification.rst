@@ -379,9 +379,84 @@ Scan replaces every flip-flop. There are nine chains, eight on ``clk_core``
 and one on ``clk_cfg``, so no chain mixes clocks and no lockup latch is needed.
 In scan shift mode both clocks run at 25 MHz (40 ns) and ``scan_en`` and
 ``test_mode`` are 1. ``test_mode`` bypasses both reset synchronizers and the
-registered core reset. Clock gates (``sg13g2_slgcp_1``) take ``scan_en`` as
-their test enable. They are placed per register-file row, per accumulator
-entry and per pipeline stage.
+registered core reset. Clock gates (``sg13g2_slgcp_1``, behind the
+``clock_gate`` wrapper) take ``scan_en`` as their test enable, so every
+register takes every shift edge.
+
+Clock gating
+------------
+
+The block is idle most of the time: between frame sets the threads wait and
+only the ports, the register port and the counters watch. The kit has no
+enable flip-flop, so a register that holds takes every clock edge through a
+multiplexer at D, and its clock pin and the buffers that feed it draw power
+whether it loads or not. Every register group of eight bits or more that
+loads only on an enable therefore sits behind a clock gate whose enable is
+that load condition. The gate replaces the hold multiplexer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Gate enable
+   * - ``regfile``
+     - Each register row, each read-select copy
+     - A write of the row; a read on the port
+   * - ``acc_file``, ``mac_lane``, ``datapath``
+     - Each accumulator entry, each pipeline stage's operands
+     - A write of the entry or the core reset; a valid operation entering the
+       stage
+   * - ``scheduler``
+     - Each thread's op register; the PC and repeat count of all threads
+     - An op word for the thread; an issue, a wake-up or the core reset
+   * - ``decode``
+     - The pointer arrays; the input and output word counters
+     - An issue or the core reset; also a wake-up for the word counters
+   * - ``port_arbiter``
+     - The held access of each SRAM port
+     - A new access
+   * - Bank arbiters, ``op_store``
+     - The SRAM read capture register
+     - A read at the edge before, from a registered flag
+   * - ``stream_in``
+     - Each FIFO entry; the frame-buffer write request
+     - A beat written to the entry; a request taken
+   * - ``stream_out``
+     - Each FIFO entry; the ready-half queue; the read tags
+     - A word written to the entry; a half made ready; a read in flight
+   * - ``load_port``
+     - Each FIFO entry; the bank write request; the descriptor counters
+     - A beat written to the entry; a pop; a load started, a beat, a word
+       in the FIFO or a request outstanding, or the core reset
+   * - ``core_regs``
+     - Each event counter; the crossing's read data; the request copy and
+       its selects; the load descriptor
+     - Its event, the clearing write or the core reset; an access ending; a
+       request taken; a descriptor write or the core reset
+
+Each enable is true in every cycle in which a register behind the gate can
+change, and a gate in front of registers that take the core reset
+synchronously is open while that reset is asserted. A gate's latch takes its
+enable in the low phase before the edge, so an enabled group loads at the
+same edge as before, and the function at the ports is the same cycle for
+cycle. The bench's issue rate (999 per mille) and frame-set time (900
+cycles) are those of release 1.1.
+
+These registers stay on the free-running clock: the pin registers of both
+streams and the load port, ``m_axis`` output register, the handshake
+outputs, the synchronizers and the registers that count or watch idle
+cycles (the thread state and wake logic, the frame tracker, the port
+arbiters' wait counters), and every
+``clk_cfg`` register. Groups of fewer than eight bits stay free too, since a
+gate's clock pin costs about as much as a flop's.
+
+A coarse gate over the whole datapath band, in front of its 95 gates, was
+tried at the tree stage and not kept. The tree builder gave the band its own
+tree below the gate and then delayed every other register to balance it:
+the insertion delay rose by 1.0 ns at the slow corner and the port registers'
+arrival by 1.4 ns, against 2.4 mW that the gate could save. The register
+gates above reach the power target without it.
 
 Filter workload
 ---------------
