@@ -154,10 +154,10 @@ signoff-release: final release-floorplan
 	  --window-reference signoff/window_power.txt --work $(OWN)/power --threads $(NUM_CORES) || status=1; \
 	exit $$status
 
-# Pictures of the latest layout for runs/.
+# Pictures of the latest layout for runs/, with the clock gates marked.
 run-images: final
 	openroad -python -no_splash -exit runs/layout_images.py $(ECO_RESULTS)/6_final.odb \
-	  --layout runs/layout.png --density runs/density.png
+	  --mark-master 'sg13g2_slgcp_*' --layout runs/layout.png --density runs/density.png
 
 # CONTINUOUS INTEGRATION
 SIGNOFF_OUT = build/signoff

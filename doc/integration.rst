@@ -400,6 +400,24 @@ Known limits of the release
 
   Each of the two breaks a memory access rule of the specification, which
   release 1.1's RTL asserts, but the mutant check runs without assertions.
+* Release 1.2's drawing of mutants (29 of 30 caught, 18 of 20 control)
+  leaves the register-port one above and two more in ``core_regs``. The bench
+  is the locked bench of release 1.1, so no check could be added for them:
+
+  - The request copy's gate enable with its ``state == IDLE`` term held
+    true. The copy then loads again while a request is high, but the
+    ``clk_cfg`` side holds the crossing's address and data for the whole
+    transfer (asserted in ``cfg_port``), so it loads the same value and no
+    port or register shows it.
+  - Bit 19 of the write-through counter's increment held at 1. The counter
+    would read wrong, but the bench checks it only for 0 after a clear and
+    covers it being non-zero; it never compares the count with the model.
+    Release 1.1's bench did the same, where this mutant was not drawn.
+* A fault tried by hand in a scratch copy also passes the bench: the load
+  descriptor's gate enable without its beat term. With a source that keeps
+  ``ld_valid`` high, ``ld_ready`` then stays high one beat too long and a
+  fifth beat is taken for a four-beat load. The bench never offers a beat
+  beyond a load's length and never checks when ``ld_ready`` falls.
 * The bench's check of a clearing write of ``CONTROL`` takes a discarded
   frame's TLAST beat to leave the input FIFO's head within one ``clk_cfg``
   cycle of being taken. The RTL gives three ``clk_core`` edges (21.9 ns) only

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import struct
 import sys
 import zlib
@@ -85,6 +86,8 @@ def main():
     parser.add_argument("--bin-um", type=float, default=20.0)
     parser.add_argument("--mark-added", metavar="START_DATABASE",
                         help="mark the cells that this earlier database does not hold (an ECO's cells)")
+    parser.add_argument("--mark-master", metavar="PATTERN",
+                        help="mark the cells whose master matches this pattern (the clock gates, say)")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -109,7 +112,7 @@ def main():
             continue
         box = inst.getBBox()
         colour = unit_colour(inst)
-        if arguments.mark_added and not inst.isBlock():
+        if (arguments.mark_added or arguments.mark_master) and not inst.isBlock():
             colour = tuple((channel + 2 * 255) // 3 for channel in colour)
         canvas.fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), colour)
 
@@ -127,6 +130,15 @@ def main():
             y = (box.yMin() + box.yMax()) // 2
             canvas.fill(x - half, y - half, x + half, y + half, ADDED)
         print(f"{len(added)} added cells marked")
+    if arguments.mark_master:
+        half = int(ADDED_MARK_UM * dbu / 2)
+        matched = [inst for inst in functional if fnmatch.fnmatch(inst.getMaster().getName(), arguments.mark_master)]
+        for inst in matched:
+            box = inst.getBBox()
+            x = (box.xMin() + box.xMax()) // 2
+            y = (box.yMin() + box.yMax()) // 2
+            canvas.fill(x - half, y - half, x + half, y + half, ADDED)
+        print(f"{len(matched)} cells of {arguments.mark_master} marked")
     write_png(arguments.layout, canvas.width, canvas.height, canvas.pixels)
 
     # DENSITY

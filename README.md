@@ -107,23 +107,23 @@ The test command, run by CI, is:
     make ci
 
 It runs the model's self-test, checks that the committed test cases are what the generator
-writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on release
-1.0's RTL and the design, bench, coverage and mutant checks on release 1.1's patched copy, takes the
-flow through global and detailed placement, checks the floorplan, and runs the sign-off
-command's early check on the placed database. `.ci/run` took 17.5 and 18.3 minutes on clean
-clones of fae965a (four threads, beside run 17) and 46b21b0 (eight threads).
+writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
+takes the flow through global and detailed placement, checks the floorplan, and runs the
+sign-off command's early check on the placed database.
 
-`make signoff` rebuilds both releases and signs both off: every stage of release 1.0 to GDS,
-its ECO stage on the routed database included, then release 1.1's patched copy, its synthesis
-and its ECO on release 1.0's final database, and for each the whole sign-off and the project's
-own checks (scan shift, four-state runs, targets and the register-file report, written to
-build/own/regfile_report.rst and build/own/discard/regfile_report.rst). `make signoff-release`
-and `make signoff-discard` do one release each. Don't give make `-j`: the finish steps pass two
-goals to one call of the flow's make (`do-finish do-gds`, `do-6_report do-gds`), which `-j`
-runs together, so the GDS step starts before the DEF exists (run 17). To run the two sign-offs
-side by side, build with `make final discard-final` and then start `make signoff-release` and
-`make signoff-discard` a minute apart. The step times at eight threads, from the runs that
-measured them:
+`make signoff` builds the design in the tree (release 1.2) to GDS, its ECO stage on the routed
+database included, and release 1.0's floorplan database from release 1.1's commit, which is the
+start of the `[frozen]` check. It then runs the whole sign-off and the project's own checks:
+the scan shift, the four-state runs, the targets, the register-file report
+(build/own/regfile_report.rst), the clock tree (arrival at the port registers within 0.1 ns of
+release 1.1's and clock slew at every tree pin, build/own/clock_tree.rst) and the frame-set
+window's power against release 1.1's (build/own/power/). Make runs the flow's steps one at a
+time, so `make -j2 signoff` builds the release 1.0 floorplan beside release 1.2's flow.
+
+Releases 1.0 and 1.1 are built from their commit, fae965a, in a worktree under build/release/
+with its own build folder: `make releases` builds both final databases there, and `make
+signoff-releases` signs both off as run 17 did. `make release-floorplan` builds only release
+1.0's floorplan. The step times at eight threads, from the runs that measured them:
 
 | Step | Time | Runs |
 |---|---|---|
@@ -131,15 +131,14 @@ measured them:
 | Release 1.0's ECO stage and finish | 18 to 20 minutes | 15, 17 |
 | Release 1.1's synthesis, ECO stage and finish | 22 minutes, 16 of them in two detailed routings | 16, 17 |
 | Sign-off of one release with the project's scripts | 40 to 45 minutes, DRC 33 to 41 of them; DRC alone took 78 minutes in a clean clone of release 1.0 | 15, 16, 17 |
-| Both releases, sign-offs side by side | 132 minutes | 17 |
+| Both releases 1.0 and 1.1, sign-offs side by side | 132 minutes | 17 |
 | `make signoff` of release 1.0 alone | 229 minutes | a clean clone of release 1.0 |
 
 DRC takes most of a sign-off, and its time varies most with the machine's load. `make views`
 then writes the hand-off views into build/views/ (GDS, abstract LEF, Liberty at the slow and
 fast corners, the netlist with and without supply pins, SPEF at both corners and the SDC of
 both modes), and `make check-views` reads them back against the layout and flat timing and
-routes every LEF pin in a test die. `make views-discard check-views-discard` does the same for
-release 1.1 into build/views_discard/. Views and check took about three minutes a release. The
+routes every LEF pin in a test die. Views and check took about three minutes a release. The
 integration notes give what each view holds and what the timing models leave out.
 
 The project needs the tools installed on this machine: Yosys with read_slang, OpenROAD and
@@ -156,7 +155,6 @@ off.
 | tests/cases/ | test cases written by the generator |
 | constraints/ | SDC for the functional and scan shift modes |
 | flow/ | flow settings, the project's Tcl stages and the hand-off views |
-| eco/ | release 1.1: RTL and bench patches, the ECO stage and its make rules |
 | scripts/ | the project's own checks |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | doc/ | specification, interface specification, design review, integration notes |
