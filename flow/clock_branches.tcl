@@ -218,76 +218,125 @@ proc ::remove_idle_clock_buffers {nets} {
 }
 
 # The registers of one port interface leave their leaves for a branch of
-# their own: leaf buffers by place, eight registers each, behind one trunk
-# buffer at their centre. Returns the trunk buffer, still unconnected.
+# their own: leaf buffers by place, eight registers each, behind trunk
+# buffers of eight leaves each, and a root buffer where there are several
+# trunks. Returns the buffer at the branch's top, still unconnected.
 proc ::build_port_branch {name clocks} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
   set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+
+  # Leaves
   set pins {}
   foreach iterm $clocks {
     lassign [$iterm getAvgXY] found x y
     lappend pins [list $x $y $iterm]
   }
-  set trunk [odb::dbInst_create $block $trunk_master "clkbuf_port_$name"]
-  set trunk_net [odb::dbNet_create $block "clknet_port_$name"]
-  $trunk_net setSigType CLOCK
-  [$trunk findITerm X] connect $trunk_net
-  set sum_x 0
-  set sum_y 0
-  set index 0
+  set leaves {}
   set left {}
+  set index 0
   foreach group [groups_by_place $pins 8 [expr {20 * $units}]] {
     set leaf [odb::dbInst_create $block $leaf_master "clkbuf_port_${name}_[incr index]"]
     set leaf_net [odb::dbNet_create $block "clknet_port_${name}_$index"]
     $leaf_net setSigType CLOCK
-    [$leaf findITerm A] connect $trunk_net
     [$leaf findITerm X] connect $leaf_net
-    set group_x 0
-    set group_y 0
+    set sum_x 0
+    set sum_y 0
     foreach pin $group {
       lassign $pin x y iterm
       lappend left [$iterm getNet]
       $iterm disconnect
       $iterm connect $leaf_net
-      incr group_x $x
-      incr group_y $y
+      incr sum_x $x
+      incr sum_y $y
     }
-    set group_x [expr {$group_x / [llength $group]}]
-    set group_y [expr {$group_y / [llength $group]}]
-    $leaf setLocation $group_x $group_y
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $leaf setLocation $x $y
     $leaf setPlacementStatus PLACED
-    incr sum_x $group_x
-    incr sum_y $group_y
+    lappend leaves [list $x $y [$leaf findITerm A]]
   }
-  $trunk setLocation [expr {$sum_x / $index}] [expr {$sum_y / $index}]
-  $trunk setPlacementStatus PLACED
+
+  # Trunks
+  set trunks {}
+  foreach group [groups_by_place $leaves 8 [expr {20 * $units}]] {
+    set count [expr {[llength $trunks] + 1}]
+    set trunk [odb::dbInst_create $block $trunk_master "clkbuf_port_${name}_trunk_$count"]
+    set trunk_net [odb::dbNet_create $block "clknet_port_${name}_trunk_$count"]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm X] connect $trunk_net
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $group {
+      lassign $leaf x y input
+      $input connect $trunk_net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $trunk setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $trunk setPlacementStatus PLACED
+    lappend trunks $trunk
+  }
+  # One buffer in front of several trunks, so that the branch needs room for
+  # one sink on the net that it hangs on
+  if {[llength $trunks] > 1} {
+    set root [odb::dbInst_create $block $trunk_master "clkbuf_port_${name}_root"]
+    set root_net [odb::dbNet_create $block "clknet_port_${name}_root"]
+    $root_net setSigType CLOCK
+    [$root findITerm X] connect $root_net
+    set sum_x 0
+    set sum_y 0
+    foreach trunk $trunks {
+      [$trunk findITerm A] connect $root_net
+      lassign [$trunk getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $root setLocation [expr {$sum_x / [llength $trunks]}] [expr {$sum_y / [llength $trunks]}]
+    $root setPlacementStatus PLACED
+    set trunks [list $root]
+  }
   remove_idle_clock_buffers [lsort -unique $left]
   puts "Clock: $name port registers ([llength $clocks]) behind $index leaves"
-  return $trunk
+  return $trunks
 }
 
-# Hangs a port branch's trunk buffer on the net of the domain's free tree
+# Hangs a port branch's trunk buffers on the net of the domain's free tree
 # whose arrival brings the registers' mean closest to the target (ns, as
-# timed now), among nets with room for one more sink within 700 um, and
-# moves it until the mean is within tolerance, at most six times. Returns
-# the mean reached.
-proc ::tap_port_branch {trunk clocks domain target tolerance} {
+# timed now), among nets with room for one more sink within 1000 um, and moves
+# them until the mean is within tolerance, at most six times. Returns the
+# mean reached.
+proc ::tap_port_branch {trunks clocks domain target tolerance} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set trunk_net [[$trunk findITerm X] getNet]
-  lassign [$trunk getLocation] trunk_x trunk_y
-  set input [$trunk findITerm A]
-  set start [$input getNet]
-  if {$start ne "NULL"} {
-    $input disconnect
+  set trunk_nets {}
+  set inputs {}
+  set sum_x 0
+  set sum_y 0
+  foreach trunk $trunks {
+    lappend trunk_nets [[$trunk findITerm X] getNet]
+    lappend inputs [$trunk findITerm A]
+    lassign [$trunk getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set trunk_x [expr {$sum_x / [llength $trunks]}]
+  set trunk_y [expr {$sum_y / [llength $trunks]}]
+  set connected 0
+  foreach input $inputs {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+      set connected 1
+    }
+  }
+  if {$connected} {
     estimate_parasitics -placement
   }
 
   set taps {}
   foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || $net eq $trunk_net} continue
+    if {[$net getSigType] ne "CLOCK" || [lsearch -exact $trunk_nets $net] >= 0} continue
     set driver {}
     set sinks 0
     foreach iterm [$net getITerms] {
@@ -297,7 +346,7 @@ proc ::tap_port_branch {trunk clocks domain target tolerance} {
         incr sinks
       }
     }
-    if {$sinks >= 8} continue
+    if {$sinks + [llength $trunks] > 8} continue
     if {$driver ne ""} {
       if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
       if {[string match clkbuf_port_* [[$driver getInst] getName]]} continue
@@ -310,7 +359,7 @@ proc ::tap_port_branch {trunk clocks domain target tolerance} {
       continue
     }
     set distance [expr {double(abs($x - $trunk_x) + abs($y - $trunk_y)) / $units}]
-    if {$distance > 700 || [clock_domain $net] ne $domain} continue
+    if {$distance > 1000 || [clock_domain $net] ne $domain} continue
     lappend taps [list $net $arrival $distance]
   }
 
@@ -322,18 +371,20 @@ proc ::tap_port_branch {trunk clocks domain target tolerance} {
     set best_cost 1e9
     foreach candidate $taps {
       lassign $candidate net arrival distance
-      set cost [expr {abs($arrival - $wanted) + 0.0001 * $distance}]
+      set cost [expr {abs($arrival - $wanted) + 0.00003 * $distance}]
       if {$cost < $best_cost} {
         set best $candidate
         set best_cost $cost
       }
     }
     if {$best eq "" || $best eq $tap} break
-    if {$tap ne ""} {
-      $input disconnect
-    }
     set tap $best
-    $input connect [lindex $tap 0]
+    foreach input $inputs {
+      if {[$input getNet] ne "NULL"} {
+        $input disconnect
+      }
+      $input connect [lindex $tap 0]
+    }
     estimate_parasitics -placement
     set reached [mean_port_arrival $clocks]
     if {$kept eq "" || abs($reached - $target) < abs([lindex $kept 1] - $target)} {
@@ -344,11 +395,13 @@ proc ::tap_port_branch {trunk clocks domain target tolerance} {
   }
   lassign $kept best reached
   if {$best ne $tap} {
-    $input disconnect
-    $input connect [lindex $best 0]
+    foreach input $inputs {
+      $input disconnect
+      $input connect [lindex $best 0]
+    }
     estimate_parasitics -placement
   }
   puts [format "Clock: %s on %s, port registers' mean arrival %.3f ns for %.3f" \
-    [$trunk getName] [[lindex $best 0] getName] $reached $target]
+    [[lindex $trunks 0] getName] [[lindex $best 0] getName] $reached $target]
   return $reached
 }

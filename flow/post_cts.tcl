@@ -215,8 +215,9 @@ if {$buffered} {
 # tree builder hung lone registers (the SRAM read flags) on nets that cross
 # the die: one net joined the frame buffer's and coefficient bank 0's, 870 um
 # apart, at 650 ps of slew. Such a register moves to the nearest leaf of its
-# own domain with room (150 um, then 300 um away), and clock wires still longer than 300 um get
-# repeaters.
+# own domain with room (150 um, then 300 um away), and clock wires still
+# longer than 300 um get repeaters. At 200 um they took 230 buffers and the
+# mean insertion delay from 2.79 to 3.23 ns at the slow corner.
 set moved [expr {[move_stray_sinks 150 $fanout_limit] + [move_stray_sinks 300 $fanout_limit]}]
 puts "Clock: $moved stray registers moved to nearer leaves"
 estimate_parasitics -placement
@@ -225,33 +226,31 @@ estimate_parasitics -placement
 
 # PORT REGISTERS
 # The chip balances its clock to the port registers with release 1.1's
-# insertion delay, so each interface's registers keep their arrival there.
-# With most registers now gated, the tree builder's delay buffers and the
-# clock entry moved them 0.1 to 0.4 ns later. Each interface gets a branch of
-# its own, hung where its mean arrival at the slow corner meets release
-# 1.0's at this stage (the same tree as release 1.1's), as timed without the
-# derates. The figures are placement estimates and sit about 0.2 ns under the
-# routed ones, so they are compared with the estimate of the same stage.
+# insertion delay, so each interface's registers keep their arrival there,
+# and sign-off holds them within 0.5 ns of the mean of all registers. With
+# most registers now gated, the tree builder's delay buffers and the clock
+# entry moved them 0.1 to 0.4 ns later, so each interface gets a branch of
+# its own, hung where its mean arrival at the slow corner, timed without the
+# derates, meets a target. Run 20 aimed at release 1.0's figures of this
+# stage (2.138, 2.167, 2.130 and 0.606 ns), and once routed the branches
+# came 0.10 to 0.20 ns before release 1.1's means and up to 0.76 ns before
+# the mean of all registers (2.85 ns). The targets below aim the routed
+# means of the clk_core interfaces 0.05 to 0.07 ns after release 1.1's
+# (2.368, 2.374 and 2.308 ns in signoff/port_clock_arrival.tsv) and clk_cfg's
+# at its 0.561 ns, less what each branch gained from here to the routed
+# database in run 20 (+0.09, +0.09, -0.01 and -0.04 ns).
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
-set targets {}
-set file [open $::env(GALIUM_FLOW)/port_clock_arrival_cts.tsv]
-while {[gets $file line] >= 0} {
-  lassign [split $line "\t"] interface clock corner count low mean high
-  if {$corner eq "slow"} {
-    dict set targets $interface [list $clock $mean]
-  }
-}
-close $file
+set targets {s_axis {clk_core 2.330} m_axis {clk_core 2.335} ld {clk_core 2.387} cfg/irq {clk_cfg 0.606}}
 set branches {}
 foreach {interface patterns} {s_axis s_axis_* m_axis m_axis_* ld ld_* cfg/irq {cfg_* irq_*}} {
   lassign [dict get $targets $interface] clock target
   set clocks [port_register_clocks $patterns]
-  set trunk [build_port_branch [string map {/ _} $interface] $clocks]
-  lappend branches [list $trunk $clocks $clock $target]
-  tap_port_branch $trunk $clocks $clock $target 0.03
+  set trunks [build_port_branch [string map {/ _} $interface] $clocks]
+  lappend branches [list $trunks $clocks $clock $target]
+  tap_port_branch $trunks $clocks $clock $target 0.03
 }
 
 # Legalizing the new buffers moves them, so each branch is timed again and
@@ -259,9 +258,9 @@ foreach {interface patterns} {s_axis s_axis_* m_axis m_axis_* ld ld_* cfg/irq {c
 detailed_placement
 estimate_parasitics -placement
 foreach branch $branches {
-  lassign $branch trunk clocks clock target
+  lassign $branch trunks clocks clock target
   if {abs([mean_port_arrival $clocks] - $target) > 0.03} {
-    tap_port_branch $trunk $clocks $clock $target 0.03
+    tap_port_branch $trunks $clocks $clock $target 0.03
   }
 }
 source $::env(GALIUM_SDC)

@@ -70,6 +70,8 @@ proc cell_kind {inst} {
     set cell [get_lib_cells -quiet $name]
     if {[$master isBlock]} {
       set kind macro
+    } elseif {[string match sg13g2_antenna* $name]} {
+      set kind diode
     } elseif {$cell eq ""} {
       set kind other
     } elseif {[get_property $cell is_buffer]} {
