@@ -129,6 +129,25 @@ foreach line [split $violators \n] {
   puts "SRAM pin: $inst_name/$pin_name buffered"
 }
 
+# DRIVERS OVER THEIR CAPACITANCE
+# Placement's repair sized a fanout buffer for an estimate, and the routed
+# net of one (345 fF on a buf_1 in run 20) went over its 300 fF. A small
+# buffer or inverter over its limit becomes the size that drives four times
+# as much, and legalization below finds it room.
+set resized 0
+foreach line [split $violators \n] {
+  if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst getMaster] eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sg13g2_(buf|inv)_(1|2)$} $master -> kind size]} continue
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+  replace_cell $inst_name sg13g2_${kind}_[expr {4 * $size}]
+  incr resized
+}
+puts "Drivers over their capacitance: $resized resized"
+
 repair_timing_helper -hold
 report_corners "After repair, new and changed nets without wires"
 
