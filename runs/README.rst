@@ -285,6 +285,46 @@ A dash marks a figure that the run did not reach.
      - 0
      - 879,846
      - 41,387
+   * - 18a
+     - Release 1.2: coarse gate over the datapath band
+     - clock tree
+     - not recorded
+     - not recorded
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 18b to 18d
+     - Release 1.2: gates on 1,775 registers, clock entry, gate-output buffers, stray registers, port branches
+     - clock tree
+     - -0.025
+     - -0.0
+     - 2,342
+     - -
+     - -
+     - -
+     - -
+   * - 19
+     - 18c routed
+     - GDS
+     - +0.237
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - not recorded
+   * - 20
+     - 18d routed, development folder
+     - GDS and sign-off (FAIL: clocks, electrical, record)
+     - +0.223
+     - 0
+     - 2,532
+     - 0
+     - 0
+     - 882,697
+     - not recorded
 
 The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
@@ -312,10 +352,17 @@ Records
   on release 1.0's final database.
 - ``run17_clean.rst``: both releases built and signed off from an empty build
   folder at one commit.
+- ``run17_power_baseline.rst``: release 1.1's power by group, kind, unit and
+  clock-tree part, whole run, frame sets and idle rest.
+- ``run18_gating_cts.rst``: release 1.2's clock gates judged at the clock
+  tree (runs 18a to 18d).
+- ``run20_gated_routed.rst``: release 1.2 routed and signed off in a
+  development folder (runs 19 to 21).
 
-``layout.png`` and ``density.png`` show run 15's final layout (cells
-coloured by unit, clock buffers dark, and cell area over free area in 20 um
-bins), made by ``runs/layout_images.py`` with ``make run-images``.
+``layout.png`` and ``density.png`` show run 20's final layout of release
+1.2 (cells coloured by unit with the 131 clock gates marked in black, and
+cell area over free area in 20 um bins), made by ``runs/layout_images.py``
+with ``make run-images``.
 ``layout_discard.png`` shows release 1.1 with the ECO's cells marked in
 black, made with ``make run-images-discard``.
 ``signoff.csv`` holds the figures of both releases, written by ``signoff

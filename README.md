@@ -6,50 +6,56 @@ multiplies with 40-bit accumulation. They run the band filters between an analys
 synthesis filterbank, with coefficients and delay lines in single-port SRAMs. The block is a
 flat hard macro on IHP SG13G2 with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
-![Placed layout](runs/layout.png)
+![Placed layout of release 1.2, clock gates marked in black](runs/layout.png)
 
-**Both releases are signed off.** Run 17 built everything from an empty build folder at one
-commit, fae965a, with the targets of `make signoff`. Release 1.0 gave SIGNOFF PASS at the level `galium_vdsp`
-again, and release 1.1, the same database with a discarded-frame counter added by an ECO, gave
-SIGNOFF PASS at the level `galium_vdsp-discard`. The project's scripts passed for both: the
-scan shift through all nine chains, the four-state runs, the targets and the register-file
-report. The list of pending items is empty. At `THREADS` = 6, the smallest accepted value,
-sign-off counts 29,260 logic cells without buffers and ties, against the requirement's about
-31,000 placed cells. With the clock tree, the repair buffers and the ties, 41,387 cells are
-placed in release 1.0 (the specification's Size section gives the parts), and the ECO adds 249.
+**Releases 1.0 and 1.1 are signed off; release 1.2 is not yet.** Run 17 built releases 1.0
+and 1.1 from an empty build folder at commit fae965a and gave SIGNOFF PASS at `galium_vdsp`
+and `galium_vdsp-discard`. The tree now holds release 1.2, a new implementation of release
+1.1's function that stops the clock of idle registers. Its development run 20 (commit 368a063,
+not a clean run) drew 16.72 mW on the workload run at sign-off, against 33.90 mW for release
+1.1 and the target of 24.0 mW, and 55.7 mW in the frame sets against 67.8 mW. Sign-off gave
+SIGNOFF FAIL on three checks, which signoff/pending lists with their figures: the port registers
+stand 0.76 ns from the mean clock arrival of all registers (at most 0.5), the port branches'
+trunk buffers and one repair buffer are over their fanout and capacitance limits, and the
+recorded figures are still release 1.0's. The project's clock-tree check also fails: the port
+registers' clock arrives 0.10 to 0.20 ns before release 1.1's (at most 0.1), and seven clock
+repeaters are over the slew limit. Run 21 carries the fixes of the first two checks. The clean
+`make -j2 signoff` run of release 1.2 has not been made.
+
+At `THREADS` = 6, the smallest accepted value, sign-off counts 29,260 logic cells in release
+1.0 without buffers and ties, against the requirement's about 31,000 placed cells (the
+specification's Size section gives the parts).
 
 Known weaknesses that do not fail a check: three of the 30 drawn mutants survive release 1.0's
-bench and two survive release 1.1's, because each changes only which memory slots are used and
-no value at the ports (integration notes, Known limits of the release). Release 1.1's RTL
-asserts the memory access rules that they break, but the mutant check runs without assertions.
-The register port's repeated access across its crossing is guarded by an RTL assertion only
-(design review S6).
+bench, and in release 1.2 three survive the locked bench (integration notes, Known limits of
+the release). The register port's repeated access across its crossing is guarded by an RTL
+assertion only (design review S6).
 
 ## Targets and results
 
-Both columns come from run 17 (runs/run17_clean.rst): a clone of commit fae965a with an empty
-build folder, not advanced on the way. It began as `make -j2 signoff`, which stopped in release
-1.0's finish step (see below), and went on in the same folder with `make final`, then `make
-signoff-release` beside `make discard-final signoff-discard`. Release 1.0's figures equal run
-15's, whose record is in runs/run14_threads6.rst. The bench figures come from the sign-off
-command's bench check on each release's RTL.
+Releases 1.0 and 1.1 come from run 17 (runs/run17_clean.rst), a clone of commit fae965a with an
+empty build folder. Release 1.2 comes from run 20 (runs/run20_gated_routed.rst), a development
+folder at commit 368a063. The bench figures come from the sign-off command's bench check on each
+release's RTL.
 
-| Item | Target | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.214 ns worst slack (+0.132 ns on the routed database before the ECO) | +0.224 ns |
-| Hold, slow and fast | 50 ps uncertainty | +0.044 ns (fast corner) | +0.045 ns (fast corner) |
-| Issue rate, six or more threads ready | at least 800 per mille | 999 | 999 |
-| Frame set, 6 bands x 32 taps | at most 1,400 cycles | 900 | 900 |
-| Starting utilization | 52% | 51.99% (check_targets) | unchanged, fixed at the freeze |
-| Placed cells | about 31,000 | 29,260 by sign-off's count (buffers and ties aside), 41,387 placed in all; 34,982 synthesized | 249 cells added, none removed, moved or resized; 35,221 synthesized |
-| Hold buffers | under 8% of cell area | 4.54% (2,460 buffers, check_targets) | 4.52% (the same buffers) |
-| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; the sign-off checks sdc and constrained pass | as release 1.0 |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.08% on VSS, fed at the TopMetal1 supply pins | 0.11% on VDD, 0.08% on VSS |
-| Register-file read | one cycle with write-through | one cycle by design; worst setup slack +0.702 ns, worst hold +0.175 ns (register-file report) | worst setup slack +0.702 ns, worst hold +0.177 ns (register-file report) |
-| Operand read to writeback | at most 6 cycles | 5 cycles by design (specification) | unchanged |
-| Line and branch coverage | 90% each | 100% and 100% | 100% and 100% |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 control | 29 of 30, 19 of 20 control |
-| Size of the change | own targets of the ECO | | 249 cells added (at most 300), 787 nets rerouted (at most 1,000) |
+| Item | Target | Release 1.0 | Release 1.1 | Release 1.2 (run 20) |
+|---|---|---|---|---|
+| Power, whole workload run | at most 24.0 mW (release 1.2) | 33.54 mW | 33.90 mW | 16.72 mW |
+| Power, frame-set window | no more than release 1.1 | | 67.78 mW (own estimate) | 55.74 mW (own estimate) |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.214 ns | +0.224 ns | +0.223 ns |
+| Hold, slow and fast | 50 ps uncertainty | +0.044 ns (fast corner) | +0.045 ns (fast corner) | +0.053 ns (fast corner) |
+| Issue rate, six or more threads ready | at least 800 per mille | 999 | 999 | 999 |
+| Frame set, 6 bands x 32 taps | at most 1,400 cycles | 900 | 900 | 900 |
+| Starting utilization | 52% | 51.99% (check_targets) | fixed at the freeze | fixed at the freeze; release 1.2's synthesis fills 51.5% |
+| Placed cells | about 31,000 | 29,260 by sign-off's count, 41,387 placed in all; 34,982 synthesized | 249 cells added; 35,221 synthesized | 28,672 by sign-off's count, 41,365 placed in all; 34,329 synthesized |
+| Hold buffers | under 8% of cell area | 4.54% | 4.52% | 4.68% |
+| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; sdc and constrained pass | as release 1.0 | as release 1.0 |
+| Port-register clock arrival | within 0.1 ns of release 1.1's (release 1.2) | | 2.37, 2.37, 2.31 ns at slow | 0.10 to 0.20 ns early (fails) |
+| Static IR drop | 3% per rail | 0.11% on VDD, 0.08% on VSS | 0.11%, 0.08% | 0.073% (worst rail) |
+| Register-file read | one cycle with write-through | worst setup +0.702 ns, hold +0.175 ns | +0.702 ns, +0.177 ns | +0.243 ns, +0.189 ns |
+| Operand read to writeback | at most 6 cycles | 5 cycles by design | unchanged | unchanged |
+| Line and branch coverage | 90% each | 100% and 100% | 100% and 100% | 100% and 100% |
+| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
 
 ## RTL freeze
 
@@ -57,9 +63,9 @@ The RTL is frozen at commit 6a4a937, at `THREADS` = 6. Its synthesized cell area
 (34,982 cells) and the six SRAMs take 515,391 um2. At 52% starting utilization in a 3:2
 rectangle that gives a core of 1,838.40 x 1,217.16 um and an outline of 1,858.56 x 1,239.84 um, with the margins given
 in the specification's Floorplan section. The previous freeze, at `THREADS` = 8 (commit d6aaeaa),
-had 742,583 um2 of cells and an outline of 1,930.56 x 1,288.98 um. Since release 1.0 (commit
-41ee201), rtl/, tb/, the constraints and the flow's stages have not changed, only the scripts
-that write the views. Release 1.1's RTL and bench changes are patches in eco/.
+had 742,583 um2 of cells and an outline of 1,930.56 x 1,288.98 um. Releases 1.1 and 1.2 keep
+that outline: flow/floorplan_size.tcl now sets it, and a release's own synthesis only changes
+its utilization (51.5% for release 1.2).
 
 ## Release 1.1
 
@@ -67,7 +73,8 @@ Release 1.1 adds `EVENT_FRAME_DISCARDED` at 0x010C, a count of every input frame
 discards (bands 6 to 15, a disabled thread, TLAST on a beat other than the fourth), so that
 firmware can tell a misconfigured filterbank from a quiet one. `ID` reads 0x47560206, with the
 revision in bits 15:8. The interface specification gives the register and its rules. The
-change is a functional ECO on release 1.0's signed-off database:
+change is a functional ECO on release 1.0's signed-off database. At release 1.1's commit
+fae965a:
 
 - eco/discard_counter.patch and eco/memory_access_assertions.patch change a copy of the RTL
   (the counter, its event flop, its register select, the ID and an assertion for each memory
@@ -81,12 +88,33 @@ change is a functional ECO on release 1.0's signed-off database:
   table (release 1.0's pins, pin order, outline and placement kept) and targets for the size
   of the change.
 
+From release 1.2 on, both patches are part of rtl/ and tb/, and the ECO stage, its patches
+and its configuration are left in release 1.1's commit.
+
+## Release 1.2
+
+Release 1.2 has release 1.1's function and register map (`ID` stays 0x47560206) and a new
+implementation that stops the clock of idle registers, so that it draws at most 24.0 mW on the
+workload run. The run is about 97% idle (runs/run17_power_baseline.rst), and in release 1.1 the
+free-running part of the clock tree and 2,439 registers clocked every cycle drew 31 of its
+33.9 mW. Release 1.2 puts 1,775 more registers behind 36 new clock gates, each opened by the
+register group's own load condition: the stream and load FIFOs and write requests, the SRAM read
+captures, the event counters and request copy of `core_regs`, and the pointers of decode and
+the scheduler (specification, Clock gating). The post-tree steps of the flow buffer the clock
+entry, the gate outputs and the registers left alone on the sparse free tree, and give each
+port interface's registers a clock branch of their own, so that the chip keeps its clock balance
+to them. Sign-off holds it to release 1.0's ports, pins, pin order and outline (`[frozen]`,
+started from release 1.0's floorplan database), to `power_mw` at most 24.0, and the project's
+scripts to release 1.1's port-register arrival and frame-set power. Runs 18 and 20 record the
+estimates at the tree stage and the routed result.
+
 ## Releases
 
 | Release | Commit | Sign-off | Views |
 |---|---|---|---|
-| 1.0 | 41ee201, rebuilt unchanged at fae965a | SIGNOFF PASS `galium_vdsp` (runs 15 and 17) | `make views`, build/views/ |
-| 1.1 | fae965a | SIGNOFF PASS `galium_vdsp-discard` (run 17) | `make views-discard`, build/views_discard/ |
+| 1.0 | 41ee201, rebuilt unchanged at fae965a | SIGNOFF PASS `galium_vdsp` (runs 15 and 17) | `make views` at fae965a |
+| 1.1 | fae965a | SIGNOFF PASS `galium_vdsp-discard` (run 17) | `make views-discard` at fae965a |
+| 1.2 | not released | SIGNOFF FAIL in development run 20 (three checks pending) | `make views`, not written yet |
 
 Release notes 1.1 (commit fae965a): the discarded-frame counter and `ID` revision 2 above;
 assertions of the memory access rules in the RTL; a conflict-run check that kills one more
@@ -94,8 +122,7 @@ mutant; a pin-access trial of the LEF in `make check-views`; the Liberty area is
 outline's. Both verdicts come from run 17, and every project script passed for both
 releases. `make check-views` and `make check-views-discard` passed on run 17's databases
 (the LEF routed in the test die with no violation, every Liberty within 6.4 ps of flat timing
-and its area equal to the outline). signoff/pending is empty. Later commits change only the README, the
-documents and the run records.
+and its area equal to the outline). Its pending list was empty.
 
 Release 1.0 (commit 41ee201) is unchanged. Run 17 rebuilt it at fae965a with the same
 figures, and its views passed the new read-back there.
