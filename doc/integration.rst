@@ -243,6 +243,46 @@ block's port registers. The chip's clock must therefore be balanced to those
 registers, with the block's insertion delay taken from the final views
 (2.33 ns at the slow corner in run 15, sign-off's clock latency of ``clk_core``).
 
+Release 1.2 is meant to drop in at release 1.1's place: the same ports, pins,
+pin order and outline (sign-off's ``[frozen]`` check against release 1.0's
+floorplan database), and the same clock arrival at the port registers within
+0.1 ns at the slow and fast corners, so that the chip's balance to them holds.
+Its mean insertion delay over all registers is larger (2.85 ns at the slow
+corner in run 20), because most registers now sit below clock gates, and the
+port registers have clock branches of their own. Run 20 did not yet meet the
+arrival rule (its port registers were 0.10 to 0.20 ns early, see Known limits
+of the release), so the chip must not take release 1.2 before its sign-off.
+
+Power by mode of use
+--------------------
+
+Power is the sign-off command's figure on the locked ``workload`` bench run at
+the typical corner (1.20 V, 25 C), averaged over the whole run, and the
+project's own estimate for the parts of the run (the same netlist, activity
+and SPEF, within 0.6% of sign-off's).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Release 1.1 (run 17)
+     - Release 1.2 (run 20)
+   * - Whole ``workload`` run, 83,218 cycles
+     - 33.90 mW
+     - 16.72 mW
+   * - Idle: threads waiting, ports and register port watching
+     - 32.6 mW
+     - 15.4 mW
+   * - Frame sets, six bands each, 2,824 cycles
+     - 67.8 mW
+     - 55.7 mW
+
+A hearing aid's core idles far longer between frame sets than the workload
+does, so the idle figure sets the block's share of the battery. In idle,
+release 1.2 still clocks 670 registers every cycle (port pin registers and
+handshakes, thread state and wake logic, the frame tracker, the arbiters'
+wait counters) and 370 free clock buffers, about 14 mW of the 15.4.
+
 .. list-table::
    :header-rows: 1
 
@@ -328,14 +368,17 @@ gates take ``scan_en`` as their test enable.
      - Clock
      - Length in release 1.0
      - Length in release 1.1
+     - Length in release 1.2 (run 20)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
      - 803 flip-flops in chains 0 to 6, 800 in chain 7
      - 804 in chain 0, 836 in chain 3, the others as in release 1.0
+     - 808 in chains 0 to 6, 805 in chain 7
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_cfg``
+     - 144 flip-flops
      - 144 flip-flops
      - 144 flip-flops
 
@@ -371,6 +414,11 @@ specification, Input stream and Register map, gives the full rules.
 Known limits of the release
 ---------------------------
 
+* Release 1.2 is not signed off. In run 20 its port registers' clock
+  arrived 0.10 to 0.20 ns before release 1.1's and 0.76 ns before the mean of
+  all its registers, where sign-off allows 0.5 ns, and seven repeaters on
+  long clock wires were over the slew limits. The views of release 1.2 have
+  not been written.
 * The timing models leave out scan shift, derates and uncertainty, as listed
   under the views above. Chip timing in scan shift, and any check that needs
   the block's own derates, must use the netlist, the SPEF and the SDC.

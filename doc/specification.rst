@@ -451,6 +451,33 @@ arbiters' wait counters), and every
 ``clk_cfg`` register. Groups of fewer than eight bits stay free too, since a
 gate's clock pin costs about as much as a flop's.
 
+In release 1.1 the free-running part of the tree (563 buffers) and the 2,439
+registers on it drew 31 of the 33.9 mW of the workload run, which is about
+97% idle (run 17's power baseline). With these gates 670 registers and 370
+buffers stay on the free tree, and run 20 drew 16.72 mW over the run at
+sign-off, 15.4 mW idle and 55.7 mW in the frame sets, against 67.8 mW for
+release 1.1 (own estimate on the same SPEF).
+
+Clock tree
+----------
+
+The tree builder clusters eight sinks to a leaf (the kit's fanout limit binds
+clock nets too) with repeaters every 200 um, and balances the gated trees
+against the free one with delay buffers. The flow's post-tree steps then
+split branch points over eight sinks, take the balancing delay off the SRAM
+clock pins, give the ``clk_core`` pin a buffer and a repeater beside the
+state banks, buffer each gate whose output edge is over 0.15 ns at the slow
+corner, move registers left alone on long nets to the nearest leaf of their
+domain, repeat clock wires over 300 um, and give each port interface's
+registers (``s_axis``, ``m_axis``, ``ld`` and ``cfg``/``irq``) a branch of
+their own: leaves of eight by place, trunks of eight leaves and a root,
+hung on the free-tree net whose arrival brings their mean to a target at
+the slow corner. The targets keep the port registers' arrival within 0.1 ns
+of release 1.1's and within sign-off's 0.5 ns of the mean of all
+registers. Clock slew is held to 150 ps at the typical corner, sign-off's
+limit at clock pins, at every pin of the tree, and to 230 ps at the slow
+corner, where the kit's buffers are 1.54 times slower at equal load.
+
 A coarse gate over the whole datapath band, in front of its 95 gates, was
 tried at the tree stage and not kept. The tree builder gave the band its own
 tree below the gate and then delayed every other register to balance it:
