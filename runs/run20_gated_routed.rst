@@ -87,6 +87,31 @@ What failed
   routes went round the state banks (267 ps at typical at
   ``u_state_bank0/u_capture_gate/wire17333/A``).
 
+Views
+-----
+
+``make check-views`` on run 20's database passed (LEF, netlists, SPEF and
+SDC read back, the Liberty models' port arcs within 20 ps of flat timing).
+The models' clock-tree latency of ``clk_core`` against release 1.1's views
+(run 17):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` clock-tree path (rise)
+     - Release 1.1
+     - Run 20
+   * - Slow corner, min to max
+     - 1.436 to 2.592 ns
+     - 2.033 to 3.574 ns
+   * - Fast corner, min to max
+     - 0.710 to 1.285 ns
+     - 0.906 to 1.512 ns
+
+The whole tree is later and wider, as the registers' mean above says, while
+the port registers sit near its early end. The clock pin's capacitance fell
+from 266 fF to 18 fF, since the pin now drives one buffer.
+
 Fixes for run 21
 ----------------
 
