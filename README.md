@@ -136,7 +136,8 @@ The test command, run by CI, is:
 It runs the model's self-test, checks that the committed test cases are what the generator
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through global and detailed placement, checks the floorplan, and runs the
-sign-off command's early check on the placed database.
+sign-off command's early check on the placed database. `.ci/run` took 17.6 minutes on a
+clean clone of cb4193a with six threads and an empty HOME.
 
 `make signoff` builds the design in the tree (release 1.2) to GDS, its ECO stage on the routed
 database included, and release 1.0's floorplan database from release 1.1's commit, which is the
