@@ -77,6 +77,15 @@ def unit_colour(inst):
     return OTHER
 
 
+def mark(canvas, insts, dbu):
+    half = int(ADDED_MARK_UM * dbu / 2)
+    for inst in insts:
+        box = inst.getBBox()
+        x = (box.xMin() + box.xMax()) // 2
+        y = (box.yMin() + box.yMax()) // 2
+        canvas.fill(x - half, y - half, x + half, y + half, ADDED)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Layout and placement-density pictures of a database.")
     parser.add_argument("database")
@@ -122,22 +131,12 @@ def main():
         start = odb.dbDatabase.create()
         odb.read_db(start, arguments.mark_added)
         earlier = {inst.getName() for inst in start.getChip().getBlock().getInsts()}
-        half = int(ADDED_MARK_UM * dbu / 2)
         added = [inst for inst in functional if inst.getName() not in earlier]
-        for inst in added:
-            box = inst.getBBox()
-            x = (box.xMin() + box.xMax()) // 2
-            y = (box.yMin() + box.yMax()) // 2
-            canvas.fill(x - half, y - half, x + half, y + half, ADDED)
+        mark(canvas, added, dbu)
         print(f"{len(added)} added cells marked")
     if arguments.mark_master:
-        half = int(ADDED_MARK_UM * dbu / 2)
         matched = [inst for inst in functional if fnmatch.fnmatch(inst.getMaster().getName(), arguments.mark_master)]
-        for inst in matched:
-            box = inst.getBBox()
-            x = (box.xMin() + box.xMax()) // 2
-            y = (box.yMin() + box.yMax()) // 2
-            canvas.fill(x - half, y - half, x + half, y + half, ADDED)
+        mark(canvas, matched, dbu)
         print(f"{len(matched)} cells of {arguments.mark_master} marked")
     write_png(arguments.layout, canvas.width, canvas.height, canvas.pixels)
 
