@@ -414,11 +414,12 @@ specification, Input stream and Register map, gives the full rules.
 Known limits of the release
 ---------------------------
 
-* Release 1.2 is not signed off. In run 20 its port registers' clock
-  arrived 0.10 to 0.20 ns before release 1.1's and 0.76 ns before the mean of
-  all its registers, where sign-off allows 0.5 ns, and seven repeaters on
-  long clock wires were over the slew limits. The views of release 1.2 have
-  not been written.
+* Release 1.2 is not signed off. In run 21 its ``s_axis`` port registers'
+  clock arrived 0.20 ns before release 1.1's (0.10 to 0.20 ns for all three
+  ``clk_core`` interfaces in run 20), the port registers stood 0.72 ns from
+  the mean of all registers, where sign-off allows 0.5 ns, and five
+  repeaters on long clock wires were over the slew limits. The views of
+  release 1.2 have been read back for run 20 only, and are not handed over.
 * The timing models leave out scan shift, derates and uncertainty, as listed
   under the views above. Chip timing in scan shift, and any check that needs
   the block's own derates, must use the netlist, the SPEF and the SDC.

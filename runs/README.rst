@@ -325,6 +325,16 @@ A dash marks a figure that the run did not reach.
      - 0
      - 882,697
      - not recorded
+   * - 21
+     - Run 20's fixes: trunk fanout, capacitance, port targets
+     - GDS, sign-off's timing and power only (FAIL: clocks)
+     - +0.253
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - not recorded
+     - not recorded
 
 The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start

@@ -130,3 +130,59 @@ The slew at the repeaters and the rise of the registers' mean are not fixed
 by run 21. The next step is the tree below the gates: fewer levels there
 lower the mean, and with it the delay buffers that the tree builder puts on
 the free tree to balance it.
+
+Run 21
+------
+
+Run 21 is commit 3109689: run 18's placement, the tree with the fixes above
+(the branches: ``s_axis`` 2.355 ns, ``m_axis`` 2.275 ns, ``ld`` 2.365 ns and
+``cfg``/``irq`` 0.550 ns at this stage against targets of 2.330, 2.335, 2.387
+and 0.606 ns), routed with ``make -j2 final``. Only sign-off's timing and
+power groups were run on it, for lack of time before the end of the
+session; DRC, LVS, equivalence and the rest were not::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    FAIL  clocks       15 of 16 items passed
+          fail port_skew/func/slow_1p08V_125C/clk_core: 0.72333 ns (at most 0.5),
+          u_stream_in/s_axis_tready$_DFF_PN0_/CLK at 2.1, mean 2.824; 155 of 204 port registers over
+    PASS  power        4 of 4 items passed
+    figures: power_mw=16.897 setup_slack_ns=0.25257 hold_slack_ns=0.037903
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed, slow corner (fast)
+     - Release 1.1
+     - Run 20
+     - Run 21
+   * - ``s_axis`` port registers
+     - 2.368 (1.058) ns
+     - 2.265 (0.949) ns
+     - 2.165 (0.976) ns
+   * - ``m_axis``
+     - 2.374 (1.065) ns
+     - 2.250 (0.938) ns
+     - 2.275 (0.969) ns
+   * - ``ld``
+     - 2.308 (1.021) ns
+     - 2.107 (0.942) ns
+     - 2.359 (1.048) ns
+   * - ``cfg``/``irq``
+     - 0.561 (0.238) ns
+     - 0.585 (0.239) ns
+     - 0.596 (0.248) ns
+   * - Mean of all ``clk_core`` flops
+     - 2.341 (1.051) ns
+     - 2.850 (1.221) ns
+     - 2.824 (1.213) ns
+
+The trunk fanout and the capacitance miss are gone, and ``m_axis``, ``ld``
+and ``cfg``/``irq`` are within 0.1 ns of release 1.1 at both corners. The
+``s_axis`` branch came 0.19 ns earlier once routed than the tree stage had
+timed it, where run 20's came 0.09 ns later, so aiming at the tree stage
+cannot hold 0.1 ns. Both the port skew and the arrival need the branches
+tuned on the routed database, in the ECO stage, and the gated trees must get
+shallower so that the registers' mean comes back towards release 1.1's.
+Five repeaters on long clock wires are still over 150 ps at typical (269.8
+ps at worst) and six over 230 ps at slow.

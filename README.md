@@ -13,14 +13,14 @@ and 1.1 from an empty build folder at commit fae965a and gave SIGNOFF PASS at `g
 and `galium_vdsp-discard`. The tree now holds release 1.2, a new implementation of release
 1.1's function that stops the clock of idle registers. Its development run 20 (commit 368a063,
 not a clean run) drew 16.72 mW on the workload run at sign-off, against 33.90 mW for release
-1.1 and the target of 24.0 mW, and 55.7 mW in the frame sets against 67.8 mW. Sign-off gave
-SIGNOFF FAIL on three checks, which signoff/pending lists with their figures: the port registers
-stand 0.76 ns from the mean clock arrival of all registers (at most 0.5), the port branches'
-trunk buffers and one repair buffer are over their fanout and capacitance limits, and the
-recorded figures are still release 1.0's. The project's clock-tree check also fails: the port
-registers' clock arrives 0.10 to 0.20 ns before release 1.1's (at most 0.1), and seven clock
-repeaters are over the slew limit. Run 21 carries the fixes of the first two checks. The clean
-`make -j2 signoff` run of release 1.2 has not been made.
+1.1 and the target of 24.0 mW, and 55.7 mW in the frame sets against 67.8 mW, with SIGNOFF FAIL
+on three checks. Run 21 (commit 3109689) cleared the electrical misses, and sign-off's timing
+and power groups, the only ones run on it, left one: its port registers stand 0.72 ns from the
+mean clock arrival of all registers (at most 0.5). The project's clock-tree check also fails
+there: the `s_axis` port registers' clock arrives 0.20 ns before release 1.1's (at most 0.1),
+and five clock repeaters are over the slew limit. signoff/pending lists these with the recorded
+figures, which are still release 1.0's. The clean `make -j2 signoff` run of release 1.2 has not
+been made.
 
 At `THREADS` = 6, the smallest accepted value, sign-off counts 29,260 logic cells in release
 1.0 without buffers and ties, against the requirement's about 31,000 placed cells (the
@@ -50,7 +50,7 @@ release's RTL.
 | Placed cells | about 31,000 | 29,260 by sign-off's count, 41,387 placed in all; 34,982 synthesized | 249 cells added; 35,221 synthesized | 28,672 by sign-off's count, 41,365 placed in all; 34,329 synthesized |
 | Hold buffers | under 8% of cell area | 4.54% | 4.52% | 4.68% |
 | Port budgets | 2.9, 3.65 and 20 ns | in the SDC; sdc and constrained pass | as release 1.0 | as release 1.0 |
-| Port-register clock arrival | within 0.1 ns of release 1.1's (release 1.2) | | 2.37, 2.37, 2.31 ns at slow | 0.10 to 0.20 ns early (fails) |
+| Port-register clock arrival | within 0.1 ns of release 1.1's (release 1.2) | | 2.37, 2.37, 2.31 ns at slow | 0.10 to 0.20 ns early (fails); run 21: `s_axis` 0.20 ns early, the others within 0.1 |
 | Static IR drop | 3% per rail | 0.11% on VDD, 0.08% on VSS | 0.11%, 0.08% | 0.073% (worst rail) |
 | Register-file read | one cycle with write-through | worst setup +0.702 ns, hold +0.175 ns | +0.702 ns, +0.177 ns | +0.243 ns, +0.189 ns |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design | unchanged | unchanged |
