@@ -137,7 +137,8 @@ It runs the model's self-test, checks that the committed test cases are what the
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through global and detailed placement, checks the floorplan, and runs the
 sign-off command's early check on the placed database. `.ci/run` took 17.6 minutes on a
-clean clone of cb4193a with six threads and an empty HOME.
+clean clone of cb4193a with six threads and 11.4 minutes on one of b007a0d with eight, each
+with an empty HOME.
 
 `make signoff` builds the design in the tree (release 1.2) to GDS, its ECO stage on the routed
 database included, and release 1.0's floorplan database from release 1.1's commit, which is the
