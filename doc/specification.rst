@@ -465,16 +465,27 @@ The tree builder clusters eight sinks to a leaf (the kit's fanout limit binds
 clock nets too) with repeaters every 200 um, and balances the gated trees
 against the free one with delay buffers. The flow's post-tree steps then
 split branch points over eight sinks, take the balancing delay off the SRAM
-clock pins, give the ``clk_core`` pin a buffer and a repeater beside the
-state banks, buffer each gate whose output edge is over 0.15 ns at the slow
-corner, move registers left alone on long nets to the nearest leaf of their
-domain, repeat clock wires over 300 um, and give each port interface's
-registers (``s_axis``, ``m_axis``, ``ld`` and ``cfg``/``irq``) a branch of
-their own: leaves of eight by place, trunks of eight leaves and a root,
-hung on the free-tree net whose arrival brings their mean to a target at
-the slow corner. The targets keep the port registers' arrival within 0.1 ns
-of release 1.1's and within sign-off's 0.5 ns of the mean of all
-registers. Clock slew is held to 150 ps at the typical corner, sign-off's
+clock pins, give the ``clk_core`` pin a buffer, buffer each gate whose output
+edge is over 0.15 ns at the slow corner, and move registers left alone on
+long nets to the nearest leaf of their domain. A clock wire whose driver and
+sinks lie on opposite sides of a macro row gets a repeater past the nearer
+end of the row, because the router takes it round the row while the
+placement estimate takes it straight across. Clock wires still over 300 um
+get repeaters, and every repeater is a ``sg13g2_buf_16``. Small repeaters had
+made the path from the ``clk_core`` pin to the tree's root 0.87 ns long in
+run 21, which set the mean arrival of all registers 0.5 ns after release
+1.1's.
+
+Each port interface's registers (``s_axis``, ``m_axis``, ``ld`` and
+``cfg``/``irq``) get a branch of their own: leaves of eight by place,
+trunks of eight leaves and a root, hung on the free-tree net whose arrival
+brings their mean close to release 1.1's at the slow corner, less a margin.
+A branch moved by up to 0.19 ns from the tree stage to the routed database,
+so the ECO stage times each branch on the extracted wires and puts a chain
+of up to three buffers in front of its root where the mean arrival is early
+at the slow or fast corner. The port registers' arrival thereby stays
+within 0.1 ns of release 1.1's and within sign-off's 0.5 ns of the mean of
+all registers. Clock slew is held to 150 ps at the typical corner, sign-off's
 limit at clock pins, at every pin of the tree, and to 230 ps at the slow
 corner, where the kit's buffers are 1.54 times slower at equal load.
 

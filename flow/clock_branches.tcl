@@ -76,6 +76,104 @@ proc ::buffer_slow_branches {limit reach prefix} {
   return $added
 }
 
+# Macro rows as boxes in database units: abutting macros merge into one, so
+# that a stack of banks counts as one obstacle.
+proc ::macro_rows {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set touch $units
+  set merged 1
+  while {$merged} {
+    set merged 0
+    for {set i 0} {$i < [llength $rows] && !$merged} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $rows] && !$merged} {incr j} {
+        lassign [lindex $rows $i] ax0 ay0 ax1 ay1
+        lassign [lindex $rows $j] bx0 by0 bx1 by1
+        if {$ax0 <= $bx1 + $touch && $bx0 <= $ax1 + $touch && $ay0 <= $by1 + $touch && $by0 <= $ay1 + $touch} {
+          set box [list [expr {min($ax0, $bx0)}] [expr {min($ay0, $by0)}] [expr {max($ax1, $bx1)}] [expr {max($ay1, $by1)}]]
+          set rows [lreplace [lreplace $rows $j $j] $i $i $box]
+          set merged 1
+        }
+      }
+    }
+  }
+  return $rows
+}
+
+# True where the wire from one point to another must go round a macro row:
+# both lie within its width, on opposite sides of it.
+proc ::crosses_macro_row {rows x0 y0 x1 y1} {
+  foreach row $rows {
+    lassign $row left bottom right top
+    if {$x0 < $left || $x0 > $right || $x1 < $left || $x1 > $right} continue
+    if {($y0 < $bottom && $y1 > $top) || ($y0 > $top && $y1 < $bottom)} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Clock sinks across a macro row from their driver go behind a repeater past
+# the nearer end of the row, halfway up it. Returns the repeaters added.
+proc ::repeat_round_macro_rows {master prefix} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set clearance [expr {25 * $units}]
+  set rows [macro_rows]
+  set core [$block getCoreArea]
+  set core_left [$core xMin]
+  set core_right [expr {[$core xMax] - 10 * $units}]
+  set added {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found driver_x driver_y
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" && [llength [$net getBTerms]]} {
+      lassign [[[lindex [$net getBTerms] 0] getBBox] ll] driver_x driver_y
+      set driver [lindex [$net getBTerms] 0]
+    }
+    if {$driver eq ""} continue
+    foreach row $rows {
+      lassign $row left bottom right top
+      set across {}
+      set sum_x 0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {[crosses_macro_row [list $row] $driver_x $driver_y $x $y]} {
+          lappend across [list $x $y $iterm]
+          incr sum_x $x
+        }
+      }
+      if {![llength $across]} continue
+      set sinks_x [expr {$sum_x / [llength $across]}]
+      set east [expr {$right + $clearance}]
+      set west [expr {$left - $clearance}]
+      set repeater_x $east
+      if {$east > $core_right || ($west >= $core_left
+          && abs($driver_x - $west) + abs($sinks_x - $west) < abs($driver_x - $east) + abs($sinks_x - $east))} {
+        set repeater_x $west
+      }
+      set repeater [lindex [branch_clock_net $net $master [list $across] $prefix] 0]
+      $repeater setLocation $repeater_x [expr {($bottom + $top) / 2}]
+      lappend added $repeater
+    }
+  }
+  return $added
+}
+
 # The gate or port at the top of the clock domain that drives net: the first
 # driver above it that is not a buffer.
 proc ::clock_domain {net} {
@@ -219,9 +317,10 @@ proc ::remove_idle_clock_buffers {nets} {
 
 # The registers of one port interface leave their leaves for a branch of
 # their own: leaf buffers by place, eight registers each, behind trunk
-# buffers of eight leaves each, and a root buffer where there are several
-# trunks. Returns the buffer at the branch's top, still unconnected.
-proc ::build_port_branch {name clocks} {
+# buffers of eight leaves each, a root buffer where there are several trunks,
+# and the given delay buffers in front. Returns the buffer at the branch's
+# top, still unconnected.
+proc ::build_port_branch {name clocks {delay_masters {}}} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
   set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
@@ -297,6 +396,25 @@ proc ::build_port_branch {name clocks} {
     $root setPlacementStatus PLACED
     set trunks [list $root]
   }
+
+  # Delay buffers in front, whose sizes the ECO stage sets on the extracted
+  # wires
+  set top [lindex $trunks 0]
+  lassign [$top getLocation] x y
+  set index 0
+  foreach master [lreverse $delay_masters] {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_port_${name}_delay_[incr index]"]
+    set net [odb::dbNet_create $block "clknet_port_${name}_delay_$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    [$top findITerm A] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set top $buffer
+  }
+  if {[llength $delay_masters]} {
+    set trunks [list $top]
+  }
   remove_idle_clock_buffers [lsort -unique $left]
   puts "Clock: $name port registers ([llength $clocks]) behind $index leaves"
   return $trunks
@@ -304,9 +422,9 @@ proc ::build_port_branch {name clocks} {
 
 # Hangs a port branch's trunk buffers on the net of the domain's free tree
 # whose arrival brings the registers' mean closest to the target (ns, as
-# timed now), among nets with room for one more sink within 1000 um, and moves
-# them until the mean is within tolerance, at most six times. Returns the
-# mean reached.
+# timed now), among nets with room for one more sink within 1000 um and not
+# across a macro row, and moves them until the mean is within tolerance, at
+# most six times. Returns the mean reached.
 proc ::tap_port_branch {trunks clocks domain target tolerance} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -323,6 +441,7 @@ proc ::tap_port_branch {trunks clocks domain target tolerance} {
   }
   set trunk_x [expr {$sum_x / [llength $trunks]}]
   set trunk_y [expr {$sum_y / [llength $trunks]}]
+  set rows [macro_rows]
   set connected 0
   foreach input $inputs {
     if {[$input getNet] ne "NULL"} {
@@ -360,6 +479,7 @@ proc ::tap_port_branch {trunks clocks domain target tolerance} {
     }
     set distance [expr {double(abs($x - $trunk_x) + abs($y - $trunk_y)) / $units}]
     if {$distance > 1000 || [clock_domain $net] ne $domain} continue
+    if {[crosses_macro_row $rows $x $y $trunk_x $trunk_y]} continue
     lappend taps [list $net $arrival $distance]
   }
 
@@ -404,4 +524,69 @@ proc ::tap_port_branch {trunks clocks domain target tolerance} {
   puts [format "Clock: %s on %s, port registers' mean arrival %.3f ns for %.3f" \
     [[lindex $trunks 0] getName] [[lindex $best 0] getName] $reached $target]
   return $reached
+}
+
+# Mean clock arrival (ns) of the given clock pins at the slow and the fast
+# corner, as the late and the early arrival over the corners loaded.
+proc ::port_arrivals {iterms} {
+  set slow 0.0
+  set fast 0.0
+  foreach iterm $iterms {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  list [expr {$slow / [llength $iterms]}] [expr {$fast / [llength $iterms]}]
+}
+
+# Sizes a port branch's delay buffers so that the mean clock arrival of its
+# registers comes closest to the targets at the slow and fast corners, in
+# the worse of the two. Only masters change, so the loaded (extracted)
+# parasitics stay valid. Returns the buffers resized.
+proc ::size_port_delays {delays clocks targets} {
+  lassign $targets slow_target fast_target
+  set masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
+  set first [lmap buffer $delays { [$buffer getMaster] getName }]
+  set choices [list {}]
+  foreach buffer $delays {
+    set longer {}
+    foreach choice $choices {
+      foreach master $masters {
+        lappend longer [concat $choice [list $master]]
+      }
+    }
+    set choices $longer
+  }
+  set best {}
+  set best_cost 1e9
+  foreach choice $choices {
+    foreach buffer $delays master $choice {
+      if {[[$buffer getMaster] getName] ne $master} {
+        $buffer swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    lassign [port_arrivals $clocks] slow fast
+    set cost [expr {max(abs($slow - $slow_target), abs($fast - $fast_target))}]
+    if {$choice eq $first} {
+      set first_arrivals [list $slow $fast]
+    }
+    if {$cost < $best_cost} {
+      set best $choice
+      set best_cost $cost
+      set best_arrivals [list $slow $fast]
+    }
+  }
+  set resized {}
+  foreach buffer $delays master $best old $first {
+    if {[[$buffer getMaster] getName] ne $master} {
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+    }
+    if {$master ne $old} {
+      lappend resized $buffer
+    }
+  }
+  puts [format "Clock: %s from %s (%.3f ns slow, %.3f fast) to %s (%.3f, %.3f), for %.3f and %.3f" \
+    [[lindex $delays 0] getName] [join $first] {*}$first_arrivals [join $best] {*}$best_arrivals \
+    $slow_target $fast_target]
+  return $resized
 }

@@ -79,6 +79,38 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# PORT BRANCHES
+# The chip balances its clock to the port registers with release 1.1's
+# insertion delay. A branch moved by -0.19 to +0.09 ns from the tree stage to
+# routing (runs 20 and 21), so each clk_core branch has delay buffers in
+# front, sized here on the extracted wires to bring its registers' mean
+# arrival to release 1.1's routed means at the slow and fast corners
+# (signoff/port_clock_arrival.tsv). The cfg/irq branch hangs on the clk_cfg
+# port and has none.
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+set port_targets {
+  s_axis s_axis_* 2.368 1.058
+  m_axis m_axis_* 2.374 1.065
+  ld ld_* 2.308 1.021
+  cfg_irq {cfg_* irq_*} 0.561 0.238
+}
+foreach {name patterns slow fast} $port_targets {
+  set delays {}
+  for {set index 1} {[set buffer [$block findInst clkbuf_port_${name}_delay_$index]] ne "NULL"} {incr index} {
+    lappend delays $buffer
+  }
+  if {[llength $delays]} {
+    size_port_delays $delays [port_register_clocks $patterns] [list $slow $fast]
+  }
+}
+source $::env(GALIUM_SDC)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef_dir/routed_$corner.spef
+}
+
 # SLOW CLOCK BRANCHES
 # The clock-tree stage splits such branches by the placement estimate. The
 # routed wires round a macro can still take a few sinks past the limit, and
@@ -235,3 +267,13 @@ report_corners "ECO result, extracted"
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -violators
+
+set_timing_derate -early 1.0 -cell_delay
+set_timing_derate -late 1.0 -cell_delay
+set_timing_derate -early 1.0 -net_delay
+set_timing_derate -late 1.0 -net_delay
+foreach {name patterns slow fast} $port_targets {
+  lassign [port_arrivals [port_register_clocks $patterns]] arrival_slow arrival_fast
+  puts [format "Port registers %s: clock arrival %.3f ns slow, %.3f fast, for %.3f and %.3f" \
+    $name $arrival_slow $arrival_fast $slow $fast]
+}

@@ -106,7 +106,7 @@ foreach inst [$block getInsts] {
 # banks, and the wire from the clk_core pin on the south edge runs round the
 # banks (1,693 um routed in release 1.1), so the pin's own driver gave its
 # input 440 ps of slew at the typical corner. A buffer at the pin takes that
-# wire, and a repeater in the corridor beside the banks halves it.
+# wire, and the repeaters below split it.
 set entry_master [[ord::get_db] findMaster sg13g2_buf_16]
 set core [$block getCoreArea]
 foreach clock_port {clk_core} {
@@ -122,41 +122,6 @@ foreach clock_port {clk_core} {
   }
   set entry [lindex [branch_clock_net $net $entry_master [list $sinks] clkbuf_entry] 0]
   $entry setLocation $pin_x $pin_y
-  set entry_net [[$entry findITerm X] getNet]
-
-  # Sinks beyond the reach go behind the repeater, which stands past the east
-  # or west edge of the first macro on the way north, halfway up it.
-  set reach [expr {500 * $units}]
-  set far {}
-  foreach iterm [$entry_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) > $reach} {
-      lappend far [list $x $y $iterm]
-    }
-  }
-  if {![llength $far]} continue
-  set repeater_x $pin_x
-  set repeater_y [expr {$pin_y + $reach / 2}]
-  set lowest {}
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$pin_x < [$box xMin] || $pin_x > [$box xMax] || [$box yMin] < $pin_y} continue
-    if {$lowest eq "" || [$box yMin] < [$lowest yMin]} {
-      set lowest $box
-    }
-  }
-  if {$lowest ne ""} {
-    set east [expr {[$lowest xMax] + 25 * $units}]
-    set west [expr {[$lowest xMin] - 25 * $units}]
-    set repeater_x [expr {$east - $pin_x < $pin_x - $west ? $east : $west}]
-    set repeater_y [expr {([$lowest yMin] + [$lowest yMax]) / 2}]
-  }
-  set repeater [lindex [branch_clock_net $entry_net $entry_master [list $far] clkbuf_entry] 0]
-  $repeater setLocation $repeater_x $repeater_y
-  puts [format "Clock entry: %s buffered at the pin, %d sinks behind a repeater at %.1f %.1f um" \
-    $clock_port [llength $far] [expr {double($repeater_x) / $units}] [expr {double($repeater_y) / $units}]]
 }
 
 # CONSTRAINTS
@@ -210,18 +175,52 @@ if {$buffered} {
   estimate_parasitics -placement
 }
 
-# STRAY REGISTERS AND LONG CLOCK WIRES
+# STRAY REGISTERS
 # With most registers behind gates, the free tree's sinks are sparse, and the
 # tree builder hung lone registers (the SRAM read flags) on nets that cross
 # the die: one net joined the frame buffer's and coefficient bank 0's, 870 um
 # apart, at 650 ps of slew. Such a register moves to the nearest leaf of its
-# own domain with room (150 um, then 300 um away), and clock wires still
-# longer than 300 um get repeaters. At 200 um they took 230 buffers and the
-# mean insertion delay from 2.79 to 3.23 ns at the slow corner.
+# own domain with room (150 um, then 300 um away).
 set moved [expr {[move_stray_sinks 150 $fanout_limit] + [move_stray_sinks 300 $fanout_limit]}]
 puts "Clock: $moved stray registers moved to nearer leaves"
+
+# CLOCK WIRES ROUND MACROS
+# The placement estimate takes a clock wire straight across the state banks,
+# which block Metal1 to Metal4, while the router takes it round them: a
+# delay buffer above the banks drove 1,241 um to a repeater below them in
+# run 21, at 327 ps of slew at the slow corner. Sinks across a macro row
+# from their driver get a repeater past the nearer end of the row, so the
+# estimate follows the route. The clock entry is one such wire.
+set repeaters [repeat_round_macro_rows $entry_master clkbuf_round]
+puts "Clock: [llength $repeaters] repeaters round macro rows"
 estimate_parasitics -placement
+
+# LONG CLOCK WIRES
+# Clock wires still longer than 300 um get repeaters (at 200 um they took 230
+# buffers in run 20). repair_clock_nets picks small buffers (a buf_2 on the
+# clock entry took 0.26 ns in run 21, which made the pin-to-root path
+# 0.87 ns), so every repeater that it adds, and any clock buffer smaller than
+# buf_8, becomes a buf_16.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
 repair_clock_nets -max_wire_length 300
+set upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match sg13g2_buf_* $master] || $master eq "sg13g2_buf_16"} continue
+    if {![dict exists $before [$inst getName]] || $master in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
+      $inst swapMaster $entry_master
+      incr upsized
+    }
+  }
+}
+puts "Clock: $upsized repeaters and small clock buffers made buf_16"
 estimate_parasitics -placement
 
 # PORT REGISTERS
@@ -231,24 +230,27 @@ estimate_parasitics -placement
 # most registers now gated, the tree builder's delay buffers and the clock
 # entry moved them 0.1 to 0.4 ns later, so each interface gets a branch of
 # its own, hung where its mean arrival at the slow corner, timed without the
-# derates, meets a target. Run 20 aimed at release 1.0's figures of this
-# stage (2.138, 2.167, 2.130 and 0.606 ns), and once routed the branches
-# came 0.10 to 0.20 ns before release 1.1's means and up to 0.76 ns before
-# the mean of all registers (2.85 ns). The targets below aim the routed
-# means of the clk_core interfaces 0.05 to 0.07 ns after release 1.1's
-# (2.368, 2.374 and 2.308 ns in signoff/port_clock_arrival.tsv) and clk_cfg's
-# at its 0.561 ns, less what each branch gained from here to the routed
-# database in run 20 (+0.09, +0.09, -0.01 and -0.04 ns).
+# derates, meets a target. From here to the routed database a branch moved
+# by -0.19 to +0.09 ns (runs 20 and 21), more than the 0.1 ns that the chip
+# allows, so each clk_core branch has two delay buffers in front, which the
+# ECO stage sizes on the extracted wires. Here they are buf_4, whose sizes
+# then reach from about 0.1 ns earlier to 0.25 ns later, and the targets are
+# release 1.1's routed means (2.368, 2.374 and 2.308 ns in
+# signoff/port_clock_arrival.tsv).
+# The cfg/irq branch, aimed below what any tap gives, hangs on the clk_cfg
+# port itself, where a delay buffer would take it past release 1.1's
+# 0.561 ns.
 set_timing_derate -early 1.0 -cell_delay
 set_timing_derate -late 1.0 -cell_delay
 set_timing_derate -early 1.0 -net_delay
 set_timing_derate -late 1.0 -net_delay
-set targets {s_axis {clk_core 2.330} m_axis {clk_core 2.335} ld {clk_core 2.387} cfg/irq {clk_cfg 0.606}}
+set targets {s_axis {clk_core 2.368} m_axis {clk_core 2.374} ld {clk_core 2.308} cfg/irq {clk_cfg 0.475}}
 set branches {}
 foreach {interface patterns} {s_axis s_axis_* m_axis m_axis_* ld ld_* cfg/irq {cfg_* irq_*}} {
   lassign [dict get $targets $interface] clock target
   set clocks [port_register_clocks $patterns]
-  set trunks [build_port_branch [string map {/ _} $interface] $clocks]
+  set delays [expr {$clock eq "clk_core" ? {sg13g2_buf_4 sg13g2_buf_4} : {}}]
+  set trunks [build_port_branch [string map {/ _} $interface] $clocks $delays]
   lappend branches [list $trunks $clocks $clock $target]
   tap_port_branch $trunks $clocks $clock $target 0.03
 }
