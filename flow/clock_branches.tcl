@@ -526,6 +526,15 @@ proc ::tap_port_branch {trunks clocks domain target tolerance} {
   return $reached
 }
 
+# Takes the constraints' derates out, so that arrivals are the tree's own
+# delays.
+proc ::unit_derates {} {
+  set_timing_derate -early 1.0 -cell_delay
+  set_timing_derate -late 1.0 -cell_delay
+  set_timing_derate -early 1.0 -net_delay
+  set_timing_derate -late 1.0 -net_delay
+}
+
 # Mean clock arrival (ns) of the given clock pins at the slow and the fast
 # corner, as the late and the early arrival over the corners loaded.
 proc ::port_arrivals {iterms} {

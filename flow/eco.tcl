@@ -87,10 +87,7 @@ global_route -start_incremental
 # arrival to release 1.1's routed means at the slow and fast corners
 # (signoff/port_clock_arrival.tsv). The cfg/irq branch hangs on the clk_cfg
 # port and has none.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+unit_derates
 set port_targets {
   s_axis s_axis_* 2.368 1.058
   m_axis m_axis_* 2.374 1.065
@@ -268,10 +265,7 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -violators
 
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+unit_derates
 foreach {name patterns slow fast} $port_targets {
   lassign [port_arrivals [port_register_clocks $patterns]] arrival_slow arrival_fast
   puts [format "Port registers %s: clock arrival %.3f ns slow, %.3f fast, for %.3f and %.3f" \

@@ -240,10 +240,7 @@ estimate_parasitics -placement
 # The cfg/irq branch, aimed below what any tap gives, hangs on the clk_cfg
 # port itself, where a delay buffer would take it past release 1.1's
 # 0.561 ns.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+unit_derates
 set targets {s_axis {clk_core 2.368} m_axis {clk_core 2.374} ld {clk_core 2.308} cfg/irq {clk_cfg 0.475}}
 set branches {}
 foreach {interface patterns} {s_axis s_axis_* m_axis m_axis_* ld ld_* cfg/irq {cfg_* irq_*}} {
