@@ -401,10 +401,10 @@ proc ::build_port_branch {name clocks {delay_masters {}}} {
   # wires
   set top [lindex $trunks 0]
   lassign [$top getLocation] x y
-  set index 0
+  set count 0
   foreach master [lreverse $delay_masters] {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_port_${name}_delay_[incr index]"]
-    set net [odb::dbNet_create $block "clknet_port_${name}_delay_$index"]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clkbuf_port_${name}_delay_[incr count]"]
+    set net [odb::dbNet_create $block "clknet_port_${name}_delay_$count"]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     [$top findITerm A] connect $net
