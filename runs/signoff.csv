@@ -1,19 +1,19 @@
 name,figure,value
 galium_vdsp,bench_frame_set_cycles,900
 galium_vdsp,bench_issue_permille,999
-galium_vdsp,cell_area_um2,880859
+galium_vdsp,cell_area_um2,884389
 galium_vdsp,core_area_um2,2.23763e+06
 galium_vdsp,die_area_um2,2.30432e+06
-galium_vdsp,excepted_endpoints,4260
+galium_vdsp,excepted_endpoints,4346
 galium_vdsp,exceptions,16
-galium_vdsp,hold_slack_ns,0.044308
+galium_vdsp,hold_slack_ns,0.051925
 galium_vdsp,max_delays_ns,7.3
 galium_vdsp,period_ns,7.3
-galium_vdsp,power_mw,33.539
-galium_vdsp,setup_slack_ns,0.213754
-galium_vdsp,synth_cells,34982
-galium_vdsp,timed_endpoints,28256
-galium_vdsp,wire_length_um,3.44681e+06
+galium_vdsp,power_mw,17.5842
+galium_vdsp,setup_slack_ns,0.208987
+galium_vdsp,synth_cells,34329
+galium_vdsp,timed_endpoints,28487
+galium_vdsp,wire_length_um,3.47986e+06
 galium_vdsp-discard,bench_frame_set_cycles,900
 galium_vdsp-discard,bench_issue_permille,999
 galium_vdsp-discard,cell_area_um2,885384
