@@ -177,6 +177,52 @@ foreach line [split $violators \n] {
 }
 puts "Drivers over their capacitance: $resized resized"
 
+# OUTPUT HOLD CELLS
+# The tree stage repairs hold with 0.15 ns of margin while the port
+# registers stand before the registers' mean, from which the output budgets
+# count, so it put delay cells on 78 output paths in run 23 (two on most
+# m_axis_tdata bits, 1.6 ns at the slow corner, which release 1.1 did not
+# have). The path to each output port is taken round them. A cell that also
+# delays a scan input or another load stays for that load, and one left
+# without loads goes. The hold repair below puts back what the extracted
+# wires need.
+set bypassed 0
+set removed 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT"} continue
+  set toward {}
+  set net [$bterm getNet]
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+    set input [[$driver findITerm A] getNet]
+    if {$toward eq "" || ![string match hold* [$driver getName]]} {
+      set toward [$driver findITerm A]
+      set net $input
+      continue
+    }
+    $toward disconnect
+    $toward connect $input
+    incr bypassed
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {!$loads} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+    }
+    set net $input
+  }
+}
+puts "Output paths: $bypassed hold cells bypassed, $removed of them removed"
+
 repair_timing_helper -hold
 report_corners "After repair, new and changed nets without wires"
 
