@@ -407,7 +407,8 @@ cycles. Rows P1 to P5 keep what was shown.
        its own buffers below every gate.
      - ``scripts/clock_tree``'s slew check at every tree pin, 150 ps at
        typical and 230 ps at slow, in ``make signoff`` (run 18 at the tree
-       stage, the final run routed); sign-off's clocks and electrical checks
+       stage; run 25 routed, 121.4 and 170.4 ps at most); sign-off's clocks
+       and electrical checks in run 25
    * - P2
      - The workload is almost all idle: the frame sets take about 2,800 of
        its 83,218 cycles. Sign-off averages the whole run, so 33.9 mW is
@@ -418,8 +419,9 @@ cycles. Rows P1 to P5 keep what was shown.
        stop the registers that load only on an enable, which is where idle
        power goes; the target is 24.0 mW over the whole run, and the window
        must not draw more than release 1.1's.
-     - runs/run17_power_baseline.rst; sign-off's ``power_mw`` goal;
-       ``scripts/power_estimate``'s window check in ``make signoff``
+     - runs/run17_power_baseline.rst; sign-off's ``power_mw`` goal
+       (17.59 mW in run 25); ``scripts/power_estimate``'s window check in
+       ``make signoff`` (56.61 mW against 67.78 mW in run 25)
    * - P3
      - Sign-off's power check cannot run on the tree database, since its
        extraction needs routed nets, so judging ideas by sign-off would
@@ -445,7 +447,12 @@ cycles. Rows P1 to P5 keep what was shown.
      - moderate
      - Each interface's port registers get a clock branch of their own,
        hung at the tree stage where their mean arrival meets release
-       1.0's (release 1.1 kept that tree).
+       1.1's. The ``clk_core`` branches have two delay buffers in front,
+       which the ECO stage sizes on the extracted wires to release 1.1's
+       routed means, since a branch moved by up to 0.19 ns from the tree
+       stage to routing.
      - ``scripts/clock_tree``'s arrival check against release 1.1's routed
-       figures, within 0.1 ns at slow and fast, in ``make signoff``; the
-       views' clock latency against release 1.1's
+       figures, within 0.1 ns at slow and fast, in ``make signoff`` (run 25:
+       0.056 ns at most); the views' clock latency against release 1.1's
+       (run 25's ``clk_core`` tree 1.93 to 3.09 ns at slow against 1.44 to
+       2.59 ns, the port registers within 0.056 ns)

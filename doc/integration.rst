@@ -243,15 +243,26 @@ block's port registers. The chip's clock must therefore be balanced to those
 registers, with the block's insertion delay taken from the final views
 (2.33 ns at the slow corner in run 15, sign-off's clock latency of ``clk_core``).
 
-Release 1.2 is meant to drop in at release 1.1's place: the same ports, pins,
-pin order and outline (sign-off's ``[frozen]`` check against release 1.0's
+Release 1.2 drops in at release 1.1's place: the same ports, pins, pin
+order and outline (sign-off's ``[frozen]`` check against release 1.0's
 floorplan database), and the same clock arrival at the port registers within
-0.1 ns at the slow and fast corners, so that the chip's balance to them holds.
-Its mean insertion delay over all registers is larger (2.85 ns at the slow
-corner in run 20), because most registers now sit below clock gates, and the
-port registers have clock branches of their own. Run 20 did not yet meet the
-arrival rule (its port registers were 0.10 to 0.20 ns early, see Known limits
-of the release), so the chip must not take release 1.2 before its sign-off.
+0.1 ns at the slow and fast corners, so that the chip's balance to them
+holds. In run 25 the four interfaces' means were within 0.056 ns of release
+1.1's (``scripts/clock_tree``). Its mean insertion delay over all registers
+is larger (2.54 ns at the slow corner in run 25, against 2.34 ns), because
+most registers now sit below clock gates, and the port registers have clock
+branches of their own. The chip must therefore balance to the port
+registers' arrival, not to the Liberty models' clock-tree latency, which
+covers all registers: 1.93 to 3.09 ns at the slow corner and 0.87 to
+1.38 ns at the fast corner in run 25, against release 1.1's 1.44 to 2.59 ns
+and 0.71 to 1.28 ns.
+
+The models' port arcs differ from release 1.1's by the data paths inside the
+block. At the slow corner in run 25 the inputs' setup arcs moved by -0.94 to
++0.71 ns, their hold arcs by -0.71 to +0.94 ns, and the clock-to-output arcs
+by -0.63 to +0.66 ns, all within the port budgets that sign-off holds. The
+chip's own paths to and from the block must be timed again with the new
+models.
 
 Power by mode of use
 --------------------
@@ -266,22 +277,22 @@ and SPEF, within 0.6% of sign-off's).
 
    * - Mode
      - Release 1.1 (run 17)
-     - Release 1.2 (run 20)
+     - Release 1.2 (run 25)
    * - Whole ``workload`` run, 83,218 cycles
      - 33.90 mW
-     - 16.72 mW
+     - 17.59 mW
    * - Idle: threads waiting, ports and register port watching
      - 32.6 mW
-     - 15.4 mW
+     - 16.3 mW
    * - Frame sets, six bands each, 2,824 cycles
      - 67.8 mW
-     - 55.7 mW
+     - 56.6 mW
 
 A hearing aid's core idles far longer between frame sets than the workload
 does, so the idle figure sets the block's share of the battery. In idle,
 release 1.2 still clocks 670 registers every cycle (port pin registers and
 handshakes, thread state and wake logic, the frame tracker, the arbiters'
-wait counters) and 370 free clock buffers, about 14 mW of the 15.4.
+wait counters) and 395 free clock buffers, 15.0 mW of the 16.3.
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +379,7 @@ gates take ``scan_en`` as their test enable.
      - Clock
      - Length in release 1.0
      - Length in release 1.1
-     - Length in release 1.2 (run 20)
+     - Length in release 1.2 (run 25)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
@@ -414,12 +425,6 @@ specification, Input stream and Register map, gives the full rules.
 Known limits of the release
 ---------------------------
 
-* Release 1.2 is not signed off. In run 21 its ``s_axis`` port registers'
-  clock arrived 0.20 ns before release 1.1's (0.10 to 0.20 ns for all three
-  ``clk_core`` interfaces in run 20), the port registers stood 0.72 ns from
-  the mean of all registers, where sign-off allows 0.5 ns, and five
-  repeaters on long clock wires were over the slew limits. The views of
-  release 1.2 have been read back for run 20 only, and are not handed over.
 * The timing models leave out scan shift, derates and uncertainty, as listed
   under the views above. Chip timing in scan shift, and any check that needs
   the block's own derates, must use the netlist, the SPEF and the SDC.

@@ -453,9 +453,9 @@ gate's clock pin costs about as much as a flop's.
 
 In release 1.1 the free-running part of the tree (563 buffers) and the 2,439
 registers on it drew 31 of the 33.9 mW of the workload run, which is about
-97% idle (run 17's power baseline). With these gates 670 registers and 370
-buffers stay on the free tree, and run 20 drew 16.72 mW over the run at
-sign-off, 15.4 mW idle and 55.7 mW in the frame sets, against 67.8 mW for
+97% idle (run 17's power baseline). With these gates 670 registers and 395
+buffers stay on the free tree, and run 25 drew 17.59 mW over the run at
+sign-off, 16.3 mW idle and 56.6 mW in the frame sets, against 67.8 mW for
 release 1.1 (own estimate on the same SPEF).
 
 Clock tree
@@ -474,18 +474,23 @@ placement estimate takes it straight across. Clock wires still over 300 um
 get repeaters, and every repeater is a ``sg13g2_buf_16``. Small repeaters had
 made the path from the ``clk_core`` pin to the tree's root 0.87 ns long in
 run 21, which set the mean arrival of all registers 0.5 ns after release
-1.1's.
+1.1's. In run 25 that path takes 0.57 ns and the mean is 2.54 ns at the slow
+corner, against release 1.1's 2.34 ns. Run 25 drew 0.69 mW more than run
+21, with 19 more free-running buffers and the repeaters made larger.
 
 Each port interface's registers (``s_axis``, ``m_axis``, ``ld`` and
 ``cfg``/``irq``) get a branch of their own: leaves of eight by place,
 trunks of eight leaves and a root, hung on the free-tree net whose arrival
 brings their mean close to release 1.1's at the slow corner, less a margin.
 A branch moved by up to 0.19 ns from the tree stage to the routed database,
-so the ECO stage times each branch on the extracted wires and puts a chain
-of up to three buffers in front of its root where the mean arrival is early
-at the slow or fast corner. The port registers' arrival thereby stays
-within 0.1 ns of release 1.1's and within sign-off's 0.5 ns of the mean of
-all registers. Clock slew is held to 150 ps at the typical corner, sign-off's
+so each ``clk_core`` branch has two delay buffers in front of its root. They
+are placed as ``buf_4``, and the ECO stage sizes them (``buf_1`` to
+``buf_16``) on the extracted wires so that the branch's mean arrival comes
+closest to release 1.1's at the slow and fast corners. The ``cfg``/``irq``
+branch hangs on the ``clk_cfg`` port and has none. The port registers'
+arrival thereby stays within 0.1 ns of release 1.1's and within sign-off's
+0.5 ns of the mean of all registers (0.056 ns and 0.226 ns at most in run
+25). Clock slew is held to 150 ps at the typical corner, sign-off's
 limit at clock pins, at every pin of the tree, and to 230 ps at the slow
 corner, where the kit's buffers are 1.54 times slower at equal load.
 

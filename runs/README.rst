@@ -335,6 +335,50 @@ A dash marks a figure that the run did not reach.
      - 0
      - not recorded
      - not recorded
+   * - 22
+     - Clock entry and repeaters round macro rows, port-branch delays sized
+       in the ECO stage; from run 21's placement
+     - GDS, sign-off's timing, power and clock groups (clocks fail only on
+       the stale pending row)
+     - +0.094
+     - 0
+     - not recorded
+     - 0
+     - 0
+     - 884,375
+     - not recorded
+   * - 23
+     - Run 22's flow, clean clone of c139196
+     - GDS and sign-off (FAIL: stale pending row; record open)
+     - +0.209
+     - 0
+     - 2,417
+     - 0
+     - 0
+     - 884,389
+     - not recorded
+   * - 24
+     - Run 23's flow with release 1.2's figures recorded, clean clone of
+       27e25dd
+     - GDS and sign-off (PASS)
+     - +0.170
+     - 0
+     - 2,417
+     - 0
+     - 0
+     - 884,353
+     - not recorded
+   * - 25
+     - Output paths taken round the tree stage's hold cells; release run
+       of 1.2, clean clone of 5f2cc31
+     - GDS and sign-off (PASS)
+     - +0.210
+     - 0
+     - 2,363
+     - 0
+     - 0
+     - 883,508
+     - not recorded
 
 The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
@@ -368,12 +412,15 @@ Records
   tree (runs 18a to 18d).
 - ``run20_gated_routed.rst``: release 1.2 routed and signed off in a
   development folder (runs 19 to 21).
+- ``run22_release12.rst``: the clock entry and the port branches' delays
+  fixed, and release 1.2's clean runs (runs 22 to 25).
 
-``layout.png`` and ``density.png`` show run 20's final layout of release
+``layout.png`` and ``density.png`` show run 25's final layout of release
 1.2 (cells coloured by unit with the 131 clock gates marked in black, and
 cell area over free area in 20 um bins), made by ``runs/layout_images.py``
 with ``make run-images``.
 ``layout_discard.png`` shows release 1.1 with the ECO's cells marked in
 black, made with ``make run-images-discard``.
-``signoff.csv`` holds the figures of both releases, written by ``signoff
-run --record``: release 1.0's from run 15 and release 1.1's from run 16.
+``signoff.csv`` holds the figures written by ``signoff run --record``:
+release 1.2's (``galium_vdsp``) from run 23 and release 1.1's
+(``galium_vdsp-discard``) from run 16.

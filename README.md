@@ -8,19 +8,17 @@ flat hard macro on IHP SG13G2 with a 137 MHz (7.30 ns) core clock and six SRAMs.
 
 ![Placed layout of release 1.2, clock gates marked in black](runs/layout.png)
 
-**Releases 1.0 and 1.1 are signed off; release 1.2 is not yet.** Run 17 built releases 1.0
-and 1.1 from an empty build folder at commit fae965a and gave SIGNOFF PASS at `galium_vdsp`
-and `galium_vdsp-discard`. The tree now holds release 1.2, a new implementation of release
-1.1's function that stops the clock of idle registers. Its development run 20 (commit 368a063,
-not a clean run) drew 16.72 mW on the workload run at sign-off, against 33.90 mW for release
-1.1 and the target of 24.0 mW, and 55.7 mW in the frame sets against 67.8 mW, with SIGNOFF FAIL
-on three checks. Run 21 (commit 3109689) cleared the electrical misses, and sign-off's timing
-and power groups, the only ones run on it, left one: its port registers stand 0.72 ns from the
-mean clock arrival of all registers (at most 0.5). The project's clock-tree check also fails
-there: the `s_axis` port registers' clock arrives 0.20 ns before release 1.1's (at most 0.1),
-and five clock repeaters are over the slew limit. signoff/pending lists these with the recorded
-figures, which are still release 1.0's. The clean `make -j2 signoff` run of release 1.2 has not
-been made.
+**Releases 1.0, 1.1 and 1.2 are signed off.** Run 17 built releases 1.0 and 1.1 from an empty
+build folder at commit fae965a and gave SIGNOFF PASS at `galium_vdsp` and
+`galium_vdsp-discard`. The tree holds release 1.2, a new implementation of release 1.1's
+function that stops the clock of idle registers. Run 25 built it from an empty build folder at
+commit 5f2cc31 with `make -j2 signoff` and gave SIGNOFF PASS, and every project script passed.
+Release 1.2 draws 17.59 mW over the workload run at sign-off, against 33.90 mW for release 1.1
+and the target of 24.0 mW, and 56.6 mW in the frame sets against 67.8 mW. Its port registers'
+clock arrives within 0.06 ns of release 1.1's at the slow and fast corners, and it keeps release
+1.1's pins and outline, so it drops in at release 1.1's place. Its port arcs differ from release
+1.1's with the data paths inside the block, within the port budgets, so the chip's paths to it
+must be timed again with its models (integration notes).
 
 At `THREADS` = 6, the smallest accepted value, sign-off counts 29,260 logic cells in release
 1.0 without buffers and ties, against the requirement's about 31,000 placed cells (the
@@ -34,25 +32,25 @@ assertion only (design review S6).
 ## Targets and results
 
 Releases 1.0 and 1.1 come from run 17 (runs/run17_clean.rst), a clone of commit fae965a with an
-empty build folder. Release 1.2 comes from run 20 (runs/run20_gated_routed.rst), a development
-folder at commit 368a063. The bench figures come from the sign-off command's bench check on each
-release's RTL.
+empty build folder, and release 1.2 from run 25 (runs/run22_release12.rst), a clone of commit
+5f2cc31 with an empty build folder. The bench figures come from the sign-off command's bench
+check on each release's RTL.
 
-| Item | Target | Release 1.0 | Release 1.1 | Release 1.2 (run 20) |
+| Item | Target | Release 1.0 | Release 1.1 | Release 1.2 |
 |---|---|---|---|---|
-| Power, whole workload run | at most 24.0 mW (release 1.2) | 33.54 mW | 33.90 mW | 16.72 mW |
-| Power, frame-set window | no more than release 1.1 | | 67.78 mW (own estimate) | 55.74 mW (own estimate) |
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.214 ns | +0.224 ns | +0.223 ns |
-| Hold, slow and fast | 50 ps uncertainty | +0.044 ns (fast corner) | +0.045 ns (fast corner) | +0.053 ns (fast corner) |
+| Power, whole workload run | at most 24.0 mW (release 1.2) | 33.54 mW | 33.90 mW | 17.59 mW |
+| Power, frame-set window | no more than release 1.1 | | 67.78 mW (own estimate) | 56.61 mW (own estimate) |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.214 ns | +0.224 ns | +0.210 ns |
+| Hold, slow and fast | 50 ps uncertainty | +0.044 ns (fast corner) | +0.045 ns (fast corner) | +0.048 ns (fast corner) |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 | 999 | 999 |
 | Frame set, 6 bands x 32 taps | at most 1,400 cycles | 900 | 900 | 900 |
 | Starting utilization | 52% | 51.99% (check_targets) | fixed at the freeze | fixed at the freeze; release 1.2's synthesis fills 51.5% |
-| Placed cells | about 31,000 | 29,260 by sign-off's count, 41,387 placed in all; 34,982 synthesized | 249 cells added; 35,221 synthesized | 28,672 by sign-off's count, 41,365 placed in all; 34,329 synthesized |
-| Hold buffers | under 8% of cell area | 4.54% | 4.52% | 4.68% |
+| Placed cells | about 31,000 | 29,260 by sign-off's count, 41,387 placed in all; 34,982 synthesized | 249 cells added; 35,221 synthesized | 28,672 by sign-off's count, 41,255 placed in all; 34,329 synthesized |
+| Hold buffers | under 8% of cell area | 4.54% | 4.52% | 4.37% |
 | Port budgets | 2.9, 3.65 and 20 ns | in the SDC; sdc and constrained pass | as release 1.0 | as release 1.0 |
-| Port-register clock arrival | within 0.1 ns of release 1.1's (release 1.2) | | 2.37, 2.37, 2.31 ns at slow | 0.10 to 0.20 ns early (fails); run 21: `s_axis` 0.20 ns early, the others within 0.1 |
-| Static IR drop | 3% per rail | 0.11% on VDD, 0.08% on VSS | 0.11%, 0.08% | 0.073% (worst rail) |
-| Register-file read | one cycle with write-through | worst setup +0.702 ns, hold +0.175 ns | +0.702 ns, +0.177 ns | +0.243 ns, +0.189 ns |
+| Port-register clock arrival | within 0.1 ns of release 1.1's (release 1.2) | | 2.37, 2.37, 2.31 ns at slow | 2.38, 2.42, 2.33 ns at slow, 0.056 ns from release 1.1's at most |
+| Static IR drop | 3% per rail | 0.11% on VDD, 0.08% on VSS | 0.11%, 0.08% | 0.05% on VDD, 0.09% on VSS |
+| Register-file read | one cycle with write-through | worst setup +0.702 ns, hold +0.175 ns | +0.702 ns, +0.177 ns | +0.209 ns, +0.223 ns |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design | unchanged | unchanged |
 | Line and branch coverage | 90% each | 100% and 100% | 100% and 100% | 100% and 100% |
 | Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | 29 of 30, 19 of 20 | 29 of 30, 18 of 20 |
@@ -101,12 +99,14 @@ free-running part of the clock tree and 2,439 registers clocked every cycle drew
 register group's own load condition: the stream and load FIFOs and write requests, the SRAM read
 captures, the event counters and request copy of `core_regs`, and the pointers of decode and
 the scheduler (specification, Clock gating). The post-tree steps of the flow buffer the clock
-entry, the gate outputs and the registers left alone on the sparse free tree, and give each
-port interface's registers a clock branch of their own, so that the chip keeps its clock balance
-to them. Sign-off holds it to release 1.0's ports, pins, pin order and outline (`[frozen]`,
-started from release 1.0's floorplan database), to `power_mw` at most 24.0, and the project's
-scripts to release 1.1's port-register arrival and frame-set power. Runs 18 and 20 record the
-estimates at the tree stage and the routed result.
+entry, the gate outputs and the registers left alone on the sparse free tree, repeat clock
+wires round the macro rows with `buf_16`, and give each port interface's registers a clock
+branch of their own. The ECO stage sizes two delay buffers in front of each `clk_core` branch
+on the extracted wires, so that the chip keeps its clock balance to the port registers.
+Sign-off holds the design to release 1.0's ports, pins, pin order and outline (`[frozen]`,
+started from release 1.0's floorplan database) and to `power_mw` at most 24.0, and the project's
+scripts hold it to release 1.1's port-register arrival and frame-set power. Runs 18, 20 and 22
+record the estimates at the tree stage, the routed results and the release run.
 
 ## Releases
 
@@ -114,7 +114,16 @@ estimates at the tree stage and the routed result.
 |---|---|---|---|
 | 1.0 | 41ee201, rebuilt unchanged at fae965a | SIGNOFF PASS `galium_vdsp` (runs 15 and 17) | `make views` at fae965a |
 | 1.1 | fae965a | SIGNOFF PASS `galium_vdsp-discard` (run 17) | `make views-discard` at fae965a |
-| 1.2 | not released | SIGNOFF FAIL in development run 20 (three checks pending) | `make views`, not written yet |
+| 1.2 | 5f2cc31 | SIGNOFF PASS `galium_vdsp` (run 25) | `make views` at 5f2cc31 |
+
+Release notes 1.2 (commit 5f2cc31): release 1.1's function and register map with 36 more
+clock gates, 17.59 mW on the workload run against 33.90 mW, and the port registers' clock within
+0.06 ns of release 1.1's. SIGNOFF PASS from run 25, a clean `make -j2 signoff`, and every project
+script passed (scan shift, four-state, targets, register-file report, clock tree and frame-set
+window power). `make check-views` passed on run 25's views (every Liberty arc within 4.2 ps of
+flat timing). Their `clk_core` clock-tree latency is 1.93 to 3.09 ns at the slow corner against
+release 1.1's 1.44 to 2.59 ns, since the gated registers are later. The port arcs move with the
+data paths, as the integration notes give. The pending list is empty.
 
 Release notes 1.1 (commit fae965a): the discarded-frame counter and `ID` revision 2 above;
 assertions of the memory access rules in the RTL; a conflict-run check that kills one more
@@ -137,8 +146,8 @@ It runs the model's self-test, checks that the committed test cases are what the
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through global and detailed placement, checks the floorplan, and runs the
 sign-off command's early check on the placed database. `.ci/run` took 17.6 minutes on a
-clean clone of cb4193a with six threads and 11.4 minutes on one of b007a0d with eight, each
-with an empty HOME.
+clean clone of cb4193a with six threads, 11.4 minutes on one of b007a0d and 14.3 minutes on
+one of 5f2cc31 with eight, each with an empty HOME.
 
 `make signoff` builds the design in the tree (release 1.2) to GDS, its ECO stage on the routed
 database included, and release 1.0's floorplan database from release 1.1's commit, which is the
@@ -162,6 +171,7 @@ signoff-releases` signs both off as run 17 did. `make release-floorplan` builds 
 | Sign-off of one release with the project's scripts | 40 to 45 minutes, DRC 33 to 41 of them; DRC alone took 78 minutes in a clean clone of release 1.0 | 15, 16, 17 |
 | Both releases 1.0 and 1.1, sign-offs side by side | 132 minutes | 17 |
 | `make signoff` of release 1.0 alone | 229 minutes | a clean clone of release 1.0 |
+| `make -j2 signoff` of release 1.2, synthesis to every script | 112 to 114 minutes, DRC 38 to 40 of them | 24, 25 |
 
 DRC takes most of a sign-off, and its time varies most with the machine's load. `make views`
 then writes the hand-off views into build/views/ (GDS, abstract LEF, Liberty at the slow and
