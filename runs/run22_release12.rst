@@ -1,5 +1,5 @@
 Runs 22 to 25: the clock entry, port-branch delays and release 1.2's clean run
-=============================================================================
+==============================================================================
 
 Run 21 left two misses on release 1.2, both in the clock tree. The port
 registers stood 0.72 ns before the mean clock arrival of all registers
