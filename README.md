@@ -65,6 +65,10 @@ had 742,583 um2 of cells and an outline of 1,930.56 x 1,288.98 um. Releases 1.1 
 that outline: flow/floorplan_size.tcl now sets it, and a release's own synthesis only changes
 its utilization (51.5% for release 1.2).
 
+Release 1.2's RTL froze at commit 87c7468, the last change to rtl/, once the register gates
+were in: 34,329 synthesized cells, and in run 25 17.59 mW, setup +0.210 ns and hold +0.048 ns
+at sign-off.
+
 ## Release 1.1
 
 Release 1.1 adds `EVENT_FRAME_DISCARDED` at 0x010C, a count of every input frame that the block
