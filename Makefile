@@ -3,7 +3,7 @@ NUM_CORES ?= 8
 
 WORK = $(CURDIR)/build/flow
 STAMPS = $(WORK)/stamps
-RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp/base
+RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp8/base
 # The flow's make passes several steps to one call of itself (do-floorplan,
 # do-finish), which a parallel make would run together, so each call is serial
 # and each call here names one goal.
@@ -11,14 +11,14 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/
   WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
 
 # STAGE INPUTS
-SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_canonicalize.tcl constraints/galium_vdsp_func.sdc
+SYNTH_INPUTS = $(sort $(wildcard rtl/*.sv)) flow/config.mk flow/synth_canonicalize.tcl constraints/galium_vdsp8_func.sdc
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan_size.tcl flow/floorplan.tcl flow/ties.tcl flow/pins.tsv \
   flow/tracks.tcl flow/route_layers.tcl flow/scan_replace.tcl flow/pdn.tcl
 PLACE_INPUTS = flow/config.mk flow/layer_rc.tcl flow/global_place_post.tcl flow/sram_capture.tcl flow/scan_stitch.tcl flow/ties_place.tcl flow/place_groups.tcl flow/place_repair.tcl \
   flow/global_connect.tcl
-CTS_INPUTS = flow/config.mk flow/post_cts.tcl flow/place_groups.tcl flow/clock_branches.tcl constraints/galium_vdsp_func.sdc
+CTS_INPUTS = flow/config.mk flow/post_cts.tcl flow/place_groups.tcl flow/clock_branches.tcl constraints/galium_vdsp8_func.sdc
 ROUTE_INPUTS = flow/config.mk flow/global_route.tcl flow/global_route_post.tcl
-ECO_INPUTS = flow/config.mk flow/eco.tcl flow/place_groups.tcl flow/clock_branches.tcl flow/layer_rc.tcl constraints/galium_vdsp_func.sdc
+ECO_INPUTS = flow/config.mk flow/eco.tcl flow/place_groups.tcl flow/clock_branches.tcl flow/layer_rc.tcl constraints/galium_vdsp8_func.sdc
 FINAL_INPUTS = flow/config.mk
 
 .PHONY: all synth floorplan place cts route eco final pins ci-flow check-floorplan early clean-flow FORCE
@@ -77,7 +77,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.in
 
 # The ECO repairs the routed database into the flow variant eco, where the
 # flow's finish stage then runs.
-ECO_RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp/eco
+ECO_RESULTS = $(WORK)/results/ihp-sg13g2/galium_vdsp8/eco
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.in
 	$(ORFS) FLOW_VARIANT=eco GALIUM_ROUTED_DB=$(RESULTS)/5_route.odb \
@@ -112,14 +112,14 @@ check-floorplan: place
 ci-flow: check-floorplan
 
 early: place
-	signoff run signoff/galium_vdsp.toml --early $(RESULTS)/3_place.odb --out build/flow/early
+	signoff run signoff/galium_vdsp8.toml --early $(RESULTS)/3_place.odb --out build/flow/early
 
 clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)
 
 # SIGN-OFF
-# The register file's synthesized area at RTL freeze, THREADS = 6, which its
-# report holds the layout against.
+# The register file's synthesized area at THREADS = 6, which its report holds
+# the layout against until the eight-thread RTL freeze gives its own.
 REGFILE_ESTIMATE_UM2 = 170040
 SIGNOFF_FULL = build/signoff/full
 # Clock slew at every tree pin: sign-off's 150 ps at the typical corner, and
@@ -131,27 +131,22 @@ CLOCK_SPEF_fast = fast_1p32V_m40C
 CLOCK_SPEF_typical = typ_1p20V_25C
 OWN = build/own
 
-.PHONY: signoff signoff-release run-images
-signoff: signoff-release
-
-# Starting utilization is the outline's at the RTL freeze, so it is read from
-# release 1.0's synthesis and floorplan.
-signoff-release: final release-floorplan
+.PHONY: signoff
+signoff: final
 	@status=0; \
-	signoff run signoff/galium_vdsp.toml --out $(SIGNOFF_FULL) || status=1; \
+	signoff run signoff/galium_vdsp8.toml --out $(SIGNOFF_FULL) || status=1; \
 	scripts/scan_shift_sim --work $(OWN)/scan $(ECO_RESULTS)/6_final.v || status=1; \
 	scripts/xprop_sim --work $(OWN)/xprop $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.v || status=1; \
-	scripts/check_targets --synthesized $(RELEASE_RESULTS)/base/1_synth.odb --floorplan $(RELEASE_RESULTS)/base/2_floorplan.odb \
+	scripts/check_targets --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
 	  --database $(ECO_RESULTS)/6_final.odb --gds $(ECO_RESULTS)/6_final.gds || status=1; \
 	scripts/regfile_report --netlist $(RESULTS)/1_2_yosys.v --database $(ECO_RESULTS)/6_final.odb \
 	  --spef $(SIGNOFF_FULL)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_FULL)/parasitics/fast_1p32V_m40C.spef \
 	  --estimate-um2 $(REGFILE_ESTIMATE_UM2) --work $(OWN)/regfile --output $(OWN)/regfile_report.rst || status=1; \
 	scripts/clock_tree --database $(ECO_RESULTS)/6_final.odb \
 	  $(foreach corner,slow fast typical,--spef-$(corner) $(SIGNOFF_FULL)/parasitics/$(CLOCK_SPEF_$(corner)).spef) \
-	  --arrival-reference signoff/port_clock_arrival.tsv --arrival-tolerance-ns 0.1 \
 	  --slew-limit-ps $(CLOCK_SLEW_LIMITS) --work $(OWN)/clock_tree --output $(OWN)/clock_tree.rst || status=1; \
 	scripts/power_estimate --database $(ECO_RESULTS)/6_final.odb --spef $(SIGNOFF_FULL)/parasitics/$(CLOCK_SPEF_typical).spef \
-	  --window-reference signoff/window_power.txt --work $(OWN)/power --threads $(NUM_CORES) || status=1; \
+	  --work $(OWN)/power --threads $(NUM_CORES) || status=1; \
 	exit $$status
 
 # Pictures of the latest layout for runs/, with the clock gates marked.
@@ -167,7 +162,7 @@ CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 ci: model-test cases-check function ci-flow early
 
 function:
-	signoff run signoff/galium_vdsp.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
+	signoff run signoff/galium_vdsp8.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
 
 model-test:
 	$(PYTHON_EXE) model/test_model.py
@@ -186,29 +181,19 @@ include flow/views.mk
 
 
 # EARLIER RELEASES
-# Releases 1.0 and 1.1 are built from release 1.1's commit in a worktree of
-# their own, with its own build folder. Release 1.2 keeps release 1.0's pins
-# and outline, so its sign-off starts from release 1.0's floorplan database.
-RELEASE_COMMIT = fae965a
-RELEASE_TREE = build/release
-RELEASE_MAKE = $(MAKE) -j1 --no-print-directory -C $(RELEASE_TREE) NUM_CORES=$(NUM_CORES)
-RELEASE_RESULTS = $(RELEASE_TREE)/build/flow/results/ihp-sg13g2/galium_vdsp
+# Releases 1.0 to 1.2 are six-thread blocks, built from their release commits
+# in a worktree with its own build folder: fae965a builds releases 1.0 and 1.1
+# (make releases there), 5f2cc31 builds and signs off release 1.2 (make
+# signoff there). For example
+#   make release-tree RELEASE_COMMIT=5f2cc31
+#   make -C build/release-5f2cc31 signoff
+RELEASE_COMMIT ?= 5f2cc31
+RELEASE_TREE = build/release-$(RELEASE_COMMIT)
 
-.PHONY: release-tree release-floorplan releases signoff-releases
+.PHONY: release-tree
 $(RELEASE_TREE)/.git:
 	rm -rf $(RELEASE_TREE)
 	git worktree prune
 	git worktree add --detach $(RELEASE_TREE) $(RELEASE_COMMIT)
 
 release-tree: $(RELEASE_TREE)/.git
-
-release-floorplan: release-tree
-	$(RELEASE_MAKE) floorplan
-
-# Release 1.0's final database and release 1.1's ECO on it.
-releases: release-tree
-	$(RELEASE_MAKE) final
-	$(RELEASE_MAKE) discard-final
-
-signoff-releases: releases
-	$(RELEASE_MAKE) signoff

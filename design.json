@@ -1,5 +1,5 @@
 {
-  "top": "galium_vdsp",
+  "top": "galium_vdsp8",
   "files": [
     "rtl/galium_pkg.sv",
     "rtl/sync_2ff.sv",
@@ -22,7 +22,7 @@
     "rtl/load_port.sv",
     "rtl/cfg_port.sv",
     "rtl/core_regs.sv",
-    "rtl/galium_vdsp.sv"
+    "rtl/galium_vdsp8.sv"
   ],
   "inc": [],
   "clocks": [
@@ -84,7 +84,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/galium_vdsp_func.sdc"
+      "constraints/galium_vdsp8_func.sdc"
     ]
   },
   "goal": {

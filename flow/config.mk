@@ -1,5 +1,5 @@
-export DESIGN_NAME = galium_vdsp
-export DESIGN_NICKNAME = galium_vdsp
+export DESIGN_NAME = galium_vdsp8
+export DESIGN_NICKNAME = galium_vdsp8
 export PLATFORM = ihp-sg13g2
 
 export GALIUM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -7,7 +7,7 @@ export GALIUM_FLOW = $(GALIUM_ROOT)/flow
 
 # SOURCES
 export VERILOG_FILES ?= $(sort $(wildcard $(GALIUM_ROOT)/rtl/*.sv))
-export SDC_FILE = $(GALIUM_ROOT)/constraints/galium_vdsp_func.sdc
+export SDC_FILE = $(GALIUM_ROOT)/constraints/galium_vdsp8_func.sdc
 export GALIUM_SDC = $(SDC_FILE)
 # The functional constraints leave scan_en and test_mode free in the flow.
 export GALIUM_SCAN_FREE = 1

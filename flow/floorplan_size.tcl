@@ -7,13 +7,20 @@ foreach inst [$block getInsts] {
   set design_area [expr {$design_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# The outline was fixed at the RTL freeze at THREADS = 6, from 1,163,417 um2
-# of synthesized area at 52% in a 3:2 die. Later releases drop in at the same
-# outline, so utilization follows their cell area.
+# The outline follows the synthesized area, cells and SRAMs, at 52% in a 3:2
+# die, until the RTL freeze fixes it.
+set utilization 0.52
 set margin_x 10.08
 set margin_y 11.34
-set core_width 1838.40
-set core_height 1217.16
+set site [[ord::get_db] findMaster sg13g2_inv_1]
+set site_width [expr {double([[$site getSite] getWidth]) / $dbu}]
+set row_height [expr {double([[$site getSite] getHeight]) / $dbu}]
+
+set core_area [expr {$design_area / $utilization}]
+set linear [expr {3.0 * $margin_y + 2.0 * $margin_x}]
+set die_height [expr {($linear + sqrt($linear * $linear - 6.0 * (4.0 * $margin_x * $margin_y - $core_area))) / 3.0}]
+set core_height [expr {round(($die_height - 2.0 * $margin_y) / $row_height) * $row_height}]
+set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
 
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

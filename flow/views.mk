@@ -3,12 +3,12 @@
 WORK ?= $(CURDIR)/build/flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-ECO_RESULTS ?= $(WORK)/results/ihp-sg13g2/galium_vdsp/eco
+ECO_RESULTS ?= $(WORK)/results/ihp-sg13g2/galium_vdsp8/eco
 SIGNOFF_FULL ?= build/signoff/full
 
 VIEWS ?= build/views
 VIEWS_WORK ?= build/views_work
-VIEWS_TOP = galium_vdsp
+VIEWS_TOP = galium_vdsp8
 VIEWS_DATABASE ?= $(ECO_RESULTS)/6_final.odb
 VIEWS_PARASITICS ?= $(SIGNOFF_FULL)/parasitics
 # The layout is the one written beside the database, so another release's
@@ -50,12 +50,12 @@ $(VIEWS)/$(VIEWS_TOP).lef $(VIEWS)/$(VIEWS_TOP).v $(VIEWS)/$(VIEWS_TOP)_pg.v &: 
 # TIMING MODELS
 # One session a corner: with both corners loaded, write_timing_model gives
 # the fast view the slow corner's clock-to-output.
-$(VIEWS)/$(VIEWS_TOP)_%.lib: $(VIEWS_DATABASE) $(VIEWS_PARASITICS)/%.spef constraints/galium_vdsp_func.sdc \
+$(VIEWS)/$(VIEWS_TOP)_%.lib: $(VIEWS_DATABASE) $(VIEWS_PARASITICS)/%.spef constraints/galium_vdsp8_func.sdc \
   flow/views_liberty.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_CORNER=$* VIEWS_SPEF=$(VIEWS_PARASITICS)/$*.spef \
 	  VIEWS_CELL_LIBERTY=$(call VIEWS_CELL_LIBERTY,$*) VIEWS_MACRO_LIBERTY=$(VIEWS_MACRO_LIBERTY) \
-	  VIEWS_MACRO_CORNER=$(VIEWS_MACRO_CORNER_$*) VIEWS_SDC=constraints/galium_vdsp_func.sdc \
+	  VIEWS_MACRO_CORNER=$(VIEWS_MACRO_CORNER_$*) VIEWS_SDC=constraints/galium_vdsp8_func.sdc \
 	  VIEWS_MODEL_SDC=$(VIEWS_WORK)/model_$*.sdc VIEWS_LIBERTY=$@ \
 	  $(VIEWS_OPENROAD) flow/views_liberty.tcl > $(VIEWS_WORK)/liberty_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_WORK)/liberty_$*.log; exit 1; }
@@ -70,7 +70,7 @@ $(VIEWS)/$(VIEWS_TOP)_%.spef: $(VIEWS_PARASITICS)/%.spef
 # Each mode is read as sign-off reads it, on the final database with both
 # corners' parasitics, and written out whole, so that the port delays name
 # the register that at_mean_arrival picks for both corners.
-$(VIEWS)/$(VIEWS_TOP)_%.sdc: constraints/galium_vdsp_%.sdc $(VIEWS_DATABASE) \
+$(VIEWS)/$(VIEWS_TOP)_%.sdc: constraints/galium_vdsp8_%.sdc $(VIEWS_DATABASE) \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PARASITICS)/$(corner).spef) flow/views_sdc.tcl
 	@mkdir -p $(VIEWS) $(VIEWS_WORK)
 	VIEWS_DATABASE=$(VIEWS_DATABASE) VIEWS_CORNERS="$(VIEWS_CORNERS)" \

@@ -1,6 +1,6 @@
 // Per-thread 40-bit accumulators of one lane.
 module acc_file #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic clk,
   input  logic rst_n,

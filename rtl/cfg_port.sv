@@ -1,6 +1,6 @@
 // Configuration-clock side of the register port.
 module cfg_port #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic         clk,
   input  logic         cfg_reset_n,

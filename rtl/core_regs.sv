@@ -1,6 +1,6 @@
 // Core-clock side of the register port with the control, status and counter registers.
 module core_regs #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic                clk,
   input  logic                core_reset_n,

@@ -1,6 +1,6 @@
 // Register file, operand alignment and MAC lanes from RD to WB.
 module datapath #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic clk,
   input  logic rst_n,

@@ -2,7 +2,7 @@
 module decode
   import galium_pkg::*;
 #(
-  parameter int THREADS = 6,
+  parameter int THREADS = 8,
   localparam int THREAD_BITS = $clog2(THREADS),
   localparam int REGION_BITS = $clog2(bank_region_words(THREADS))
 ) (

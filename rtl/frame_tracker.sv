@@ -1,6 +1,6 @@
 // Per-band input slots and output halves of the frame buffer.
 module frame_tracker #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic clk,
   input  logic rst_n,

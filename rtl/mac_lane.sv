@@ -1,6 +1,6 @@
 // One multiply-accumulate lane with its accumulators and writeback rounding.
 module mac_lane #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic clk,
   input  logic rst_n,

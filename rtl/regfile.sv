@@ -1,6 +1,6 @@
 // Vector register file with three read ports and two write ports.
 module regfile #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic clk,
   input  logic rst_n,

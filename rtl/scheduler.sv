@@ -2,7 +2,7 @@
 module scheduler
   import galium_pkg::*;
 #(
-  parameter int THREADS = 6,
+  parameter int THREADS = 8,
   localparam int THREAD_BITS = $clog2(THREADS),
   localparam int PC_BITS = $clog2(op_region_words(THREADS))
 ) (

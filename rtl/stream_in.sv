@@ -1,6 +1,6 @@
 // Input stream port that parses frames and writes them into the frame buffer.
 module stream_in #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic                clk,
   input  logic                core_reset_n,

@@ -1,6 +1,6 @@
 // Output stream port that reads finished output halves from the frame buffer.
 module stream_out #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic         clk,
   input  logic         core_reset_n,

@@ -31,7 +31,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     return $found
   }]
 }
-read_sdc $root/constraints/galium_vdsp_func.sdc
+read_sdc $root/constraints/galium_vdsp8_func.sdc
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename ::$command {}
   rename ::checked_$command ::$command
@@ -58,14 +58,9 @@ foreach inst [[[$synthesized getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-# The outline is the one fixed at the RTL freeze, sized there at 52% from
-# release 1.0's synthesis. A later release keeps it, so its own synthesized
-# area may only fill the core up to that utilization.
-check {[$die dx] == round(1858.56 * $dbu) && [$die dy] == round(1239.84 * $dbu)} [format \
-  "outline %.2f x %.2f um is the RTL freeze's 1858.56 x 1239.84 um" [microns [$die dx]] [microns [$die dy]]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$synthesized_area / $core_area}]
-check {$utilization <= 0.525} [format "utilization %.2f%% (synthesized %.0f um2 over core %.0f um2) is at most 52%% within 0.5 points" \
+check {abs($utilization - 0.52) <= 0.005} [format "utilization %.2f%% (synthesized %.0f um2 over core %.0f um2) is 52%% within 0.5 points" \
   [expr {100.0 * $utilization}] $synthesized_area $core_area]
 
 # MACROS

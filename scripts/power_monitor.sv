@@ -24,4 +24,4 @@ module power_monitor (
 
 endmodule
 
-bind galium_vdsp power_monitor power_monitor (.*);
+bind galium_vdsp8 power_monitor power_monitor (.*);

@@ -1,11 +1,11 @@
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/galium_vdsp_func.sdc"]
+sdc = ["constraints/galium_vdsp8_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/galium_vdsp_shift.sdc"]
+sdc = ["constraints/galium_vdsp8_shift.sdc"]
 
 # MACROS
 [[macro]]
@@ -35,7 +35,7 @@ output_ns = [0.0, 10.0]
 [[allow]]
 what = "constant_output"
 names = ["m_axis_tuser[3]"]
-reason = "the band number runs from 0 to THREADS - 1 = 5, so the top bit of the 4-bit band field is always 0 at THREADS = 6"
+reason = "the band number runs from 0 to THREADS - 1 = 7, so the top bit of the 4-bit band field is always 0 at THREADS = 8"
 
 # SCAN
 [[inserted]]

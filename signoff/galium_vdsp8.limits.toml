@@ -87,9 +87,3 @@ min = 800
 [[goal]]
 figure = "bench_frame_set_cycles"
 max = 1400
-
-# OUTLINE
-# 3:2 outline at 52% starting utilization, fixed at the RTL freeze at THREADS = 6: 1,858.56 x 1,239.84 um
-[[goal]]
-figure = "die_area_um2"
-max = 2304400

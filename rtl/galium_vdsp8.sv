@@ -1,8 +1,8 @@
 // Galium-VDSP top: eight-thread vector DSP with its banks, streams and register port.
-module galium_vdsp
+module galium_vdsp8
   import galium_pkg::*;
 #(
-  parameter int THREADS = 6
+  parameter int THREADS = 8
 ) (
   input  logic clk_core,
   input  logic rst_core_n,
