@@ -278,6 +278,24 @@ proc ::port_register_clocks {patterns} {
   return $clocks
 }
 
+# Clock pins (dbITerm) of every flip-flop of the given clock, without the
+# clock gates and the SRAMs.
+proc ::register_clocks {clock} {
+  set clocks {}
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm ne "NULL"} {
+      lappend clocks $iterm
+    }
+  }
+  if {![llength $clocks]} {
+    error "Clock: no flip-flop on $clock"
+  }
+  return $clocks
+}
+
 proc ::mean_port_arrival {iterms} {
   set sum 0.0
   foreach iterm $iterms {
@@ -598,4 +616,27 @@ proc ::size_port_delays {delays clocks targets} {
     [[lindex $delays 0] getName] [join $first] {*}$first_arrivals [join $best] {*}$best_arrivals \
     $slow_target $fast_target]
   return $resized
+}
+
+# Hold cells (named hold*) on the paths to output ports, counted from each
+# port back through buffers and delay cells.
+proc ::output_hold_cells {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    while {$net ne "NULL"} {
+      set driver {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
+      incr count [string match hold* [$driver getName]]
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return $count
 }

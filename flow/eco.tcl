@@ -80,27 +80,32 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # PORT BRANCHES
-# The chip balances its clock to the port registers with release 1.1's
-# insertion delay. A branch moved by -0.19 to +0.09 ns from the tree stage to
-# routing (runs 20 and 21), so each clk_core branch has delay buffers in
-# front, sized here on the extracted wires to bring its registers' mean
-# arrival to release 1.1's routed means at the slow and fast corners
-# (signoff/port_clock_arrival.tsv). The cfg/irq branch hangs on the clk_cfg
-# port and has none.
+# A branch moved by -0.19 to +0.09 ns from the tree stage to routing in
+# release 1.2, so each clk_core branch has delay buffers in front, sized here
+# on the extracted wires to bring its registers' mean arrival to the mean of
+# all flip-flops of the clock at the slow and fast corners. The cfg/irq
+# branch hangs on the clk_cfg port and has none.
 unit_derates
-set port_targets {
-  s_axis s_axis_* 2.368 1.058
-  m_axis m_axis_* 2.374 1.065
-  ld ld_* 2.308 1.021
-  cfg_irq {cfg_* irq_*} 0.561 0.238
+set clock_means [dict create]
+foreach clock {clk_core clk_cfg} {
+  dict set clock_means $clock [port_arrivals [register_clocks $clock]]
 }
-foreach {name patterns slow fast} $port_targets {
+set port_branches {
+  s_axis s_axis_* clk_core
+  m_axis m_axis_* clk_core
+  ld ld_* clk_core
+  cfg_irq {cfg_* irq_*} clk_cfg
+}
+foreach {name patterns clock} $port_branches {
   set delays {}
   for {set index 1} {[set buffer [$block findInst clkbuf_port_${name}_delay_$index]] ne "NULL"} {incr index} {
     lappend delays $buffer
   }
+  if {$clock eq "clk_core" && [llength $delays] != 2} {
+    error "ECO: port branch $name has [llength $delays] delay buffers, not two"
+  }
   if {[llength $delays]} {
-    size_port_delays $delays [port_register_clocks $patterns] [list $slow $fast]
+    size_port_delays $delays [port_register_clocks $patterns] [dict get $clock_means $clock]
   }
 }
 source $::env(GALIUM_SDC)
@@ -176,52 +181,6 @@ foreach line [split $violators \n] {
   incr resized
 }
 puts "Drivers over their capacitance: $resized resized"
-
-# OUTPUT HOLD CELLS
-# The tree stage repairs hold with 0.15 ns of margin while the port
-# registers stand before the registers' mean, from which the output budgets
-# count, so it put delay cells on 78 output paths in run 23 (two on most
-# m_axis_tdata bits, 1.6 ns at the slow corner, which release 1.1 did not
-# have). The path to each output port is taken round them. A cell that also
-# delays a scan input or another load stays for that load, and one left
-# without loads goes. The hold repair below puts back what the extracted
-# wires need.
-set bypassed 0
-set removed 0
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT"} continue
-  set toward {}
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} break
-    set input [[$driver findITerm A] getNet]
-    if {$toward eq "" || ![string match hold* [$driver getName]]} {
-      set toward [$driver findITerm A]
-      set net $input
-      continue
-    }
-    $toward disconnect
-    $toward connect $input
-    incr bypassed
-    set loads [llength [$net getBTerms]]
-    foreach iterm [$net getITerms] {
-      incr loads [$iterm isInputSignal]
-    }
-    if {!$loads} {
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $net
-      incr removed
-    }
-    set net $input
-  }
-}
-puts "Output paths: $bypassed hold cells bypassed, $removed of them removed"
 
 repair_timing_helper -hold
 report_corners "After repair, new and changed nets without wires"
@@ -312,8 +271,12 @@ report_checks -path_delay min -group_path_count 3 -format end
 report_check_types -max_slew -max_capacitance -violators
 
 unit_derates
-foreach {name patterns slow fast} $port_targets {
-  lassign [port_arrivals [port_register_clocks $patterns]] arrival_slow arrival_fast
-  puts [format "Port registers %s: clock arrival %.3f ns slow, %.3f fast, for %.3f and %.3f" \
-    $name $arrival_slow $arrival_fast $slow $fast]
+foreach clock {clk_core clk_cfg} {
+  puts [format "Flip-flops of %s: mean clock arrival %.3f ns slow, %.3f fast" $clock {*}[port_arrivals [register_clocks $clock]]]
 }
+foreach {name patterns clock} $port_branches {
+  puts [format "Port registers %s: mean clock arrival %.3f ns slow, %.3f fast" $name \
+    {*}[port_arrivals [port_register_clocks $patterns]]]
+}
+
+puts "Output paths: [output_hold_cells] hold cells"

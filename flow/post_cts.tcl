@@ -224,27 +224,27 @@ puts "Clock: $upsized repeaters and small clock buffers made buf_16"
 estimate_parasitics -placement
 
 # PORT REGISTERS
-# The chip balances its clock to the port registers with release 1.1's
-# insertion delay, so each interface's registers keep their arrival there,
-# and sign-off holds them within 0.5 ns of the mean of all registers. With
-# most registers now gated, the tree builder's delay buffers and the clock
-# entry moved them 0.1 to 0.4 ns later, so each interface gets a branch of
-# its own, hung where its mean arrival at the slow corner, timed without the
-# derates, meets a target. From here to the routed database a branch moved
-# by -0.19 to +0.09 ns (runs 20 and 21), more than the 0.1 ns that the chip
-# allows, so each clk_core branch has two delay buffers in front, which the
-# ECO stage sizes on the extracted wires. Here they are buf_4, whose sizes
-# then reach from about 0.1 ns earlier to 0.25 ns later, and the targets are
-# release 1.1's routed means (2.368, 2.374 and 2.308 ns in
-# signoff/port_clock_arrival.tsv).
-# The cfg/irq branch, aimed below what any tap gives, hangs on the clk_cfg
-# port itself, where a delay buffer would take it past release 1.1's
-# 0.561 ns.
+# Sign-off holds the port registers within 0.5 ns of the mean arrival of all
+# registers, from which the port budgets count, and a port register that
+# stands well before that mean makes hold repair put delay cells on output
+# paths. Each interface's registers therefore get a branch of their own, hung
+# where their mean arrival at the slow corner, timed without the derates,
+# meets the mean of all flip-flops of their clock. A branch moved by -0.19 to
+# +0.09 ns from here to the routed database in release 1.2, so each clk_core
+# branch has two delay buffers in front, which the ECO stage sizes on the
+# extracted wires. Here they are buf_4, whose sizes then reach from about
+# 0.1 ns earlier to 0.25 ns later. The cfg/irq branch hangs on the clk_cfg
+# port itself.
 unit_derates
-set targets {s_axis {clk_core 2.368} m_axis {clk_core 2.374} ld {clk_core 2.308} cfg/irq {clk_cfg 0.475}}
+set targets [dict create]
+foreach clock {clk_core clk_cfg} {
+  dict set targets $clock [mean_port_arrival [register_clocks $clock]]
+  puts [format "Clock: mean arrival of the %s flip-flops %.3f ns" $clock [dict get $targets $clock]]
+}
 set branches {}
 foreach {interface patterns} {s_axis s_axis_* m_axis m_axis_* ld ld_* cfg/irq {cfg_* irq_*}} {
-  lassign [dict get $targets $interface] clock target
+  set clock [expr {$interface eq "cfg/irq" ? "clk_cfg" : "clk_core"}]
+  set target [dict get $targets $clock]
   set clocks [port_register_clocks $patterns]
   set delays [expr {$clock eq "clk_core" ? {sg13g2_buf_4 sg13g2_buf_4} : {}}]
   set trunks [build_port_branch [string map {/ _} $interface] $clocks $delays]
@@ -273,6 +273,7 @@ estimate_parasitics -placement
 set ::env(HOLD_SLACK_MARGIN) 0.15
 set ::env(SETUP_SLACK_MARGIN) 0.1
 repair_timing_helper -sequence unbuffer,sizeup,swap,clone,split
+puts "Output paths: [output_hold_cells] hold cells"
 detailed_placement
 check_placement -verbose
 global_connect
