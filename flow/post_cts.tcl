@@ -44,34 +44,50 @@ puts "Clock fanout: $added buffers added"
 # address paths and takes time from the read data's capture. The chain in
 # front of each SRAM clock pin is taken out, and the pin keeps the arrival of
 # its place in the tree.
+# Two SRAMs can share the net at the chain's end (the state banks, which
+# stand back to back, in run 26), so the chain starts at a net whose sinks
+# are all SRAM clock pins.
 set removed 0
+set done {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm A_CLK]
-  set net [$pin getNet]
+  set first [[$inst findITerm A_CLK] getNet]
+  if {[lsearch -exact $done $first] >= 0} continue
+  lappend done $first
+  set net $first
   set chain {}
   while 1 {
     set driver {}
     set sinks 0
+    set macro_sinks 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
         incr sinks
+        incr macro_sinks [[[$iterm getInst] getMaster] isBlock]
       }
     }
-    if {$driver eq "" || $sinks != 1 || ![string match delaybuf* [lindex [split [$driver getName] /] end]]} break
+    set single [expr {$net eq $first ? $sinks == $macro_sinks : $sinks == 1}]
+    if {$driver eq "" || !$single || ![string match delaybuf* [lindex [split [$driver getName] /] end]]} break
     lappend chain $driver $net
     set net [[$driver findITerm A] getNet]
   }
   if {![llength $chain]} continue
-  $pin disconnect
-  $pin connect $net
+  foreach iterm [$first getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
   foreach {buffer output} $chain {
     odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
+    if {$output ne $first} {
+      odb::dbNet_destroy $output
+    }
     incr removed
   }
+  odb::dbNet_destroy $first
 }
 puts "SRAM clock pins: $removed delay buffers removed"
 
