@@ -2,11 +2,15 @@ Galium-VDSP specification
 =========================
 
 Galium-VDSP is the vector DSP of a hearing-aid audio processor. It runs the
-per-band filters of an analysis and synthesis filterbank. Six hardware threads
-(``THREADS`` = 6), one per band, share one four-lane pipeline of 16 x 16
-multiplies with 40-bit accumulation. It is delivered as one flat hard macro on
-IHP SG13G2 with a 137 MHz core clock and six single-port SRAMs. Its measured
-size is given under Size.
+per-band filters of an analysis and synthesis filterbank. Eight hardware
+threads (``THREADS`` = 8), one per band, share one four-lane pipeline of
+16 x 16 multiplies with 40-bit accumulation. It is delivered as one flat hard
+macro on IHP SG13G2 with a 137 MHz core clock and six single-port SRAMs. Its
+measured size is given under Size.
+
+This note describes the eight-thread derivative, top module ``galium_vdsp8``.
+Releases 1.0 to 1.2 are the same RTL at ``THREADS`` = 6 under the top module
+``galium_vdsp``, and they remain at their release commits.
 
 What is seen at the ports and registers is in the interface specification. This
 note gives the operation set, the pipeline, the memories, the clocking and
@@ -213,14 +217,13 @@ registers at the SRAM's pins at the end of the next cycle.
   c only when SEL has not booked it. A port that has waited eight cycles
   reserves the next slot, and SEL treats it as booked.
 
-No memory receives two accesses in one slot. Release 1.0's RTL asserts only
-this rule, for every memory. Release 1.1's RTL asserts each rule of this
-paragraph. An access is a read or a write, never both (``A_REN`` and ``A_WEN`` are
-not high together), and a memory is not enabled in a slot that neither the
-pipeline nor a requesting port holds. A register-port read or write of a bank
-or op-list word is exactly one access of that memory. A port reserves its
-memory only after it has requested for eight cycles without a grant, so an idle
-port never reserves.
+No memory receives two accesses in one slot, and the RTL asserts each rule of
+this paragraph (release 1.0 asserted only this first one). An access is a read
+or a write, never both (``A_REN`` and ``A_WEN`` are not high together), and a
+memory is not enabled in a slot that neither the pipeline nor a requesting port
+holds. A register-port read or write of a bank or op-list word is exactly one
+access of that memory. A port reserves its memory only after it has requested
+for eight cycles without a grant, so an idle port never reserves.
 
 Memories
 --------
@@ -240,18 +243,19 @@ Memories
    * - Frame buffer
      - RM_IHPSG13_1P_256x64_c2_bm_bist
      - Two input slots and two output halves of four words for each band
-       (16 x ``THREADS`` = 96 of 256 words)
+       (16 x ``THREADS`` = 128 of 256 words)
    * - Op list
      - RM_IHPSG13_1P_256x32_c2_bm_bist
      - 32 operation words a thread
 
 The thread parity split lets consecutive issues of an even and an odd thread
 read different coefficient and state banks. Each coefficient and state bank
-holds three threads in words 0 to 191. Words 192 to 255 of each bank and of the
-op list are owned by no thread, so the pipeline never reads or writes them,
-while the load port and the register port reach them like any other word.
-Frame-buffer words 96 to 255 are not used. A_DLY is tied high and the BIST
-inputs are tied off. The memory maps are in the interface specification.
+holds four threads, and the op list eight, so every word of these five
+memories belongs to a thread. The six-thread releases left words 192 to 255
+unowned, and a test that needs a region that no frame uses now takes that of
+a thread which gets no frame (design review D1). Frame-buffer words 128 to
+255 are not used. A_DLY is tied high and the BIST inputs are tied off. The
+memory maps are in the interface specification.
 
 Frames
 ------
@@ -265,24 +269,25 @@ EOF frees the input slot and queues the output half for the stream output,
 which frees the half after its fourth beat has been accepted (design review
 R6).
 
-A frame whose band is disabled or has no thread is discarded as a whole, so
-it never holds the input stream. Bands 6 to 15 (``THREADS`` to 15) have no
-thread. The stream input takes such a frame's beats at the usual rate and drops
-them from its FIFO up to and including the TLAST beat, without a frame-buffer
-write. The choice is made at the frame's first beat, so a change of
-``THREAD_ENABLE`` takes effect at a frame boundary. A frame whose TLAST is not
-on its fourth beat is discarded, which also covers the rest of a frame cut by
-a core reset.
+A frame whose band is disabled or has no thread is discarded as a whole, so it
+never holds the input stream. Bands 8 to 15 (``THREADS`` to 15) have no thread,
+so ``m_axis_tuser[3]`` is always 0. The stream input takes such a frame's beats
+at the usual rate and drops them from its FIFO up to and including the TLAST
+beat, without a frame-buffer write. The choice is made at the frame's first
+beat, so a change of ``THREAD_ENABLE`` takes effect at a frame boundary. A
+frame whose TLAST is not on its fourth beat is discarded, which also covers the
+rest of a frame cut by a core reset.
 
-Release 1.0 records no discarded frame. Release 1.1 counts each one in
-``EVENT_FRAME_DISCARDED`` (0x010C), whatever made it invalid. The event is a
-TLAST beat that leaves the FIFO head without ending a valid frame, so a frame
-that waited at the head (for a full band, say) is counted when it finally
-leaves, once. The event is registered in the stream input's area, and the
+Each discarded frame is counted in ``EVENT_FRAME_DISCARDED`` (0x010C),
+whatever made it invalid. Release 1.1 added the count, and release 1.0
+records no discarded frame. The event is a TLAST beat that leaves the FIFO
+head without ending a valid frame, so a frame that waited at the head (for a
+full band, say) is counted when it finally leaves, once. The event is registered in the stream input's area, and the
 counter counts the registered copy like the other event counters, so an event
 at the edge of a clearing write is counted after the clear (design review E1,
-E2 and E6). ``ID`` carries the revision in bits 15:8: 1 for release 1.0 and 2
-for release 1.1.
+E2 and E6). ``ID`` carries the revision in bits 15:8 (1 for release 1.0, 2
+from release 1.1) and ``THREADS`` in bits 7:0, so the derivative reads
+0x47560208.
 
 Units
 -----
@@ -325,14 +330,15 @@ Units
 Register file
 ~~~~~~~~~~~~~
 
-The register file has ``THREADS`` x 4 = 24 rows of 64 bits in scan flip-flops,
-three read ports and two write ports. Read ports 0 and 1 give the two window
-registers and port 2 the store source. Write port 0 takes the writeback result
-at the end of WB, write port 1 the load data at the end of OPA. Both write
-ports come straight from registers. Each row has its own clock gate. The read
-selects are registered one-hot in DEC and replicated per read port and per
-16-bit lane slice, so that no select flip-flop drives more than 16 bit slices.
-A read of a row that is written in the same cycle returns the written value.
+The register file has ``THREADS`` x 4 = 32 rows of 64 bits in scan flip-flops
+(2,048 in all), three read ports and two write ports. Read ports 0 and 1 give
+the two window registers and port 2 the store source. Write port 0 takes the
+writeback result at the end of WB, write port 1 the load data at the end of
+OPA. Both write ports come straight from registers. Each row has its own clock
+gate. The read selects are registered one-hot in DEC and replicated per read
+port and per 16-bit lane slice, so that no select flip-flop drives more than 16
+bit slices. A read of a row that is written in the same cycle returns the
+written value.
 
 Clocks and resets
 -----------------
@@ -440,8 +446,8 @@ change, and a gate in front of registers that take the core reset
 synchronously is open while that reset is asserted. A gate's latch takes its
 enable in the low phase before the edge, so an enabled group loads at the
 same edge as before, and the function at the ports is the same cycle for
-cycle. The bench's issue rate (999 per mille) and frame-set time (900
-cycles) are those of release 1.1.
+cycle. In release 1.2 the bench's issue rate (999 per mille) and frame-set
+time (900 cycles) were those of release 1.1 (run 25).
 
 These registers stay on the free-running clock: the pin registers of both
 streams and the load port, ``m_axis`` output register, the handshake
@@ -456,7 +462,10 @@ registers on it drew 31 of the 33.9 mW of the workload run, which is about
 97% idle (run 17's power baseline). With these gates 670 registers and 395
 buffers stay on the free tree, and run 25 drew 17.59 mW over the run at
 sign-off, 16.3 mW idle and 56.6 mW in the frame sets, against 67.8 mW for
-release 1.1 (own estimate on the same SPEF).
+release 1.1 (own estimate on the same SPEF). Those are release 1.2's
+six-thread figures. The derivative keeps the same gates and is held to the
+same 24.0 mW over its own ``workload`` run, which has eight bands. Its
+figure comes from its first sign-off run.
 
 Clock tree
 ----------
@@ -471,28 +480,40 @@ long nets to the nearest leaf of their domain. A clock wire whose driver and
 sinks lie on opposite sides of a macro row gets a repeater past the nearer
 end of the row, because the router takes it round the row while the
 placement estimate takes it straight across. Clock wires still over 300 um
-get repeaters, and every repeater is a ``sg13g2_buf_16``. Small repeaters had
-made the path from the ``clk_core`` pin to the tree's root 0.87 ns long in
-run 21, which set the mean arrival of all registers 0.5 ns after release
-1.1's. In run 25 that path takes 0.57 ns and the mean is 2.54 ns at the slow
-corner, against release 1.1's 2.34 ns. Run 25 drew 0.69 mW more than run
-21, with 19 more free-running buffers and the repeaters made larger.
+get repeaters, and every repeater is a ``sg13g2_buf_16``. In release 1.2,
+small repeaters had made the path from the ``clk_core`` pin to the tree's
+root 0.87 ns long (run 21). With ``buf_16`` repeaters it took 0.57 ns in
+run 25, which drew 0.69 mW more than run 21 with 19 more free-running
+buffers.
 
 Each port interface's registers (``s_axis``, ``m_axis``, ``ld`` and
 ``cfg``/``irq``) get a branch of their own: leaves of eight by place,
-trunks of eight leaves and a root, hung on the free-tree net whose arrival
-brings their mean close to release 1.1's at the slow corner, less a margin.
-A branch moved by up to 0.19 ns from the tree stage to the routed database,
-so each ``clk_core`` branch has two delay buffers in front of its root. They
-are placed as ``buf_4``, and the ECO stage sizes them (``buf_1`` to
-``buf_16``) on the extracted wires so that the branch's mean arrival comes
-closest to release 1.1's at the slow and fast corners. The ``cfg``/``irq``
-branch hangs on the ``clk_cfg`` port and has none. The port registers'
-arrival thereby stays within 0.1 ns of release 1.1's and within sign-off's
-0.5 ns of the mean of all registers (0.056 ns and 0.226 ns at most in run
-25). Clock slew is held to 150 ps at the typical corner, sign-off's
-limit at clock pins, at every pin of the tree, and to 230 ps at the slow
-corner, where the kit's buffers are 1.54 times slower at equal load.
+trunks of eight leaves and a root. The branch hangs on the free-tree net
+whose arrival brings the registers' mean, timed at the slow corner without
+derates, to the mean arrival of all flip-flops of their clock, from which
+the port budgets count. A branch moved by up to 0.19 ns from the tree stage
+to the routed database in release 1.2, so each ``clk_core`` branch has two
+delay buffers in front of its root. They are placed as ``buf_4``, and the
+ECO stage sizes them (``buf_1`` to ``buf_16``) on the extracted wires so
+that the branch's mean arrival comes closest to that of all flip-flops of
+the clock at the slow and fast corners. The ``cfg``/``irq`` branch hangs on
+the ``clk_cfg`` port and has none. Sign-off holds every port register
+within 0.5 ns of the mean.
+
+Port registers that stand early make hold repair put delay cells on output
+paths, which then move the outputs later at the filterbank. With the
+branches at the mean, every hold repair already sees the port registers'
+final arrival, and both the tree stage and the ECO stage print the number of
+hold cells on output paths. There is no earlier eight-thread block to drop
+in for, so the derivative has no arrival target of its own beyond
+sign-off's 0.5 ns. Release 1.2 instead aimed its branches at release 1.1's
+arrival, to drop in at release 1.1's place (0.056 ns from it at most in
+run 25), and its tree stage put 78 hold cells on output paths that the ECO
+stage then bypassed (run 25).
+
+Clock slew is held to 150 ps at the typical corner, sign-off's limit at
+clock pins, at every pin of the tree, and to 230 ps at the slow corner, where
+the kit's buffers are 1.54 times slower at equal load.
 
 A coarse gate over the whole datapath band, in front of its 95 gates, was
 tried at the tree stage and not kept. The tree builder gave the band its own
@@ -504,15 +525,15 @@ gates above reach the power target without it.
 Filter workload
 ---------------
 
-The workload of the throughput requirement is one band a thread, six bands at
-``THREADS`` = 6, each a 16-sample frame through a 32-tap filter. Group ``g`` of
-four outputs is computed by 32 broadcast MACs, lane ``j`` holding output
-``4g + j``. The MACs of a group run
-``k`` from 31 down to 0, and each multiplies coefficient ``c[k]`` with the
-window that starts at sample ``4g - k``. The window therefore walks forward one
-sample per MAC while the coefficient pointer walks down one element. The vector
-registers form a ring of four sample words, and every fourth MAC loads the next
-word of the delay line into the ring.
+The workload of the throughput requirement is one band a thread, eight bands
+at ``THREADS`` = 8, each a 16-sample frame through a 32-tap filter. Group
+``g`` of four outputs is computed by 32 broadcast MACs, lane ``j`` holding
+output ``4g + j``. The MACs of a group run ``k`` from 31 down to 0, and each
+multiplies coefficient ``c[k]`` with the window that starts at sample
+``4g - k``. The window therefore walks forward one sample per MAC while the
+coefficient pointer walks down one element. The vector registers form a ring
+of four sample words, and every fourth MAC loads the next word of the delay
+line into the ring.
 
 .. code-block:: text
 
@@ -538,8 +559,8 @@ word of the delay line into the ring.
    19  EOF
 
 The program is 20 words and 147 issues a band: 4 copies, 4 pointer set-ups,
-2 loads, 128 MACs, 4 writebacks, 4 stores and the EOF. A frame set of six
-bands is 882 issues.
+2 loads, 128 MACs, 4 writebacks, 4 stores and the EOF. A frame set of eight
+bands is 1,176 issues.
 
 The last parallel load of each group fetches a word that no MAC uses (in group
 3 the word at ``HP``), which costs nothing because it rides on a MAC.
@@ -547,24 +568,25 @@ The last parallel load of each group fetches a word that no MAC uses (in group
 Throughput
 ~~~~~~~~~~
 
-The model's schedule at ``THREADS`` = 6 gives 887 to 894 cycles from the last
-frame's TLAST to the last output beat of a frame set, against the limit of
-1,400, and an issue rate of 0.9996 in cycles with six or more threads active,
+The model's schedule at ``THREADS`` = 8 gives 1,165 to 1,173 cycles from the
+last frame's TLAST to the last output beat of a frame set, against the limit of
+1,400, and an issue rate of 0.9998 in cycles with six or more threads active,
 against 0.8. These are the figures that the model prints when it is run on its
 own (``model/galium_model.py``, 20 shuffled band orders of three paced frame
-sets). With six threads, a cycle counts only when every thread is active.
-The threshold of six comes from the requirement and does not follow
-``THREADS``. The schedule counts the wake-up after the TLAST word is written,
-the first fetch, one issue a cycle with five cycles between two issues of a
-thread, the memory slots of the pipeline and the streams, pipeline drain to WB
-and the four beats of the last output frame. Load-port and register traffic
-are left out.
+sets). The threshold of six comes from the requirement and does not follow
+``THREADS``, so with eight threads a cycle counts when at most two threads are
+idle. At six threads the same model gave 887 to 894 cycles. The schedule counts
+the wake-up after the TLAST word is written, the first fetch, one issue a cycle
+with five cycles between two issues of a thread, the memory slots of the
+pipeline and the streams, pipeline drain to WB and the four beats of the last
+output frame. Load-port and register traffic are left out.
 
 The figure holds for paced frame sets, where a set starts after the previous
 set has left. A set sent right behind a busy one waits for it, and the model
-then gives about 1,750 cycles for that set. The testbench therefore paces its
-sets, and the sustained run measures the same two figures on the RTL
-(``workload`` run, recorded in the README).
+then gives 2,301 to 2,328 cycles for that set (the second and third sets of
+its first band order). The testbench therefore paces its sets, and the
+sustained run measures the same two figures on the RTL (``workload`` run,
+recorded in the README).
 
 Timing budget
 -------------
@@ -589,10 +611,12 @@ pipeline are these.
   SRAM is clocked later than its place in the tree, but the pins are not
   clocked early on purpose: the plan's 1 ns lead would take the enables' setup
   with it.
-* Register-file read: registered one-hot selects, a 24:1 AND-OR selection
-  (``THREADS`` x 4 rows) and the write-through mux fit in one cycle. At
-  ``THREADS`` = 8 the 32:1 selection had over 4 ns to spare at synthesis.
-  The write data of both ports comes straight from registers.
+* Register-file read: registered one-hot selects, a 32:1 AND-OR selection
+  (``THREADS`` x 4 rows) and the write-through mux fit in one cycle. The
+  write data of both ports comes straight from registers. Eight threads add
+  a third to the selection and to the fanout of each select against
+  release 1.2, whose worst register-file read had +0.209 ns of setup slack
+  after routing (run 25).
 * SEL: the check of each thread's registered slot needs against the booking
   table and the round-robin pick end in the registered selection. A port's
   grant follows SEL in the same cycle and only enables a few registers. The
@@ -610,6 +634,15 @@ pipeline are these.
   that it is not granted twice. The access still ends three cycles after the
   grant, when the memory's capture register holds the word.
 
+The trial placement at eight threads (run 26) was timed at the slow corner with
+ideal clocks, placement parasitics under sign-off's wire capacitance scale of
+1.12, scan flip-flops, clock gates, 5% derates and 220 ps of uncertainty. Its
+worst setup slack was +0.03 ns (``u_stream_in/current_band``), followed by
++0.07 ns (``u_load_port/request_valid``). Neither the register-file read nor
+the issue select was among the worst paths, so the trial called for no change
+of the RTL. Sign-off's early check passed on that database (its lock,
+constrained, sdc and exceptions checks).
+
 The port budgets of the interface specification leave 4.18 ns for the input
 streams and ``m_axis_tready``, 4.4 ns for the stream outputs and 3.43 ns for
 the load port inside the block. Every port input therefore goes straight into
@@ -622,7 +655,10 @@ The reference model (``model/galium_model.py``) executes the operations bit
 exactly and schedules the issue slots cycle by cycle. Its case generator
 writes the test cases in ``tests/cases``, and the self-checking testbench
 (``tb/galium_vdsp_tb.sv``) uses their expected outputs and memory contents as
-its scoreboard. The testbench has twelve runs.
+its scoreboard. The testbench has twelve runs. It reads the thread count
+from ``ID`` and stops on a case written for another count. Its design module
+is named by a define, so the same testbench also runs on release 1.2's RTL
+with cases written for six threads (design review D2).
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +667,7 @@ its scoreboard. The testbench has twelve runs.
    * - Run
      - Content
    * - ``workload``
-     - Filter program on all six bands, three paced frame sets. Prints the
+     - Filter program on all eight bands, three paced frame sets. Prints the
        issue rate from the counters, the frame-set cycle count and the hit
        count of each cover property, and fails if a cover is not hit
    * - ``random`` (two cases)
@@ -640,7 +676,7 @@ its scoreboard. The testbench has twelve runs.
      - ``m_axis_tready`` held low across the first four frames of every band,
        then random
    * - ``discard``
-     - A disabled band, frames of bands 6 to 15, which have no thread, and
+     - A disabled band, frames of bands 8 to 15, which have no thread, and
        frames with TLAST on the wrong beat
    * - ``load``
      - Load port during thread activity, a core reset in the cycle of a load
@@ -653,8 +689,10 @@ its scoreboard. The testbench has twelve runs.
      - Store and load of one memory two issues apart on the frame buffer and a
        state bank, stream writes delayed by frame-buffer traffic, wake-ups that
        meet a busy op list, and the load port and an op-list read starved
-       until they reserve their memory. All three odd threads keep state
-       bank 1 busy while the load port writes its words 192 to 255
+       until they reserve their memory. Threads 1, 3 and 5 keep state bank 1
+       busy while the load port writes its words 192 to 255, the region of
+       thread 7, which gets no frame until the load has ended (design
+       review D1)
    * - ``reset_core``, ``reset_cfg``, ``reset_both``
      - Each reset alone in mid-traffic at its minimum length, swept over every
        cycle of a register transfer, both together from a random state, an
@@ -667,9 +705,9 @@ its scoreboard. The testbench has twelve runs.
 
 The RTL asserts the port protocols, the slot arbitration (no memory receives
 two accesses in one slot), the issue spacing of each thread and the write
-ports of the register file. Release 1.1 adds an assertion for each of the
-other memory access rules under Memory slots (``read_or_write``,
-``enable_held``, ``one_access_per_request``, ``reserve_after_wait``). The testbench asserts the four-phase order of
+ports of the register file, and each of the other memory access rules under
+Memory slots (``read_or_write``, ``enable_held``, ``one_access_per_request``,
+``reserve_after_wait``). The testbench asserts the four-phase order of
 ``cfg_req`` and ``cfg_ack`` at every register access of every run. Cover
 properties count bank conflicts (``bank_conflict``), write-through
 (``write_through``) and thread wake-ups (``thread_wake``). The three event
@@ -680,101 +718,157 @@ Size
 ----
 
 The requirements planned about 31,000 placed cells and named the thread count
-as the main lever, with 6 to 10 threads accepted after trial synthesis. The
-trial synthesis gave 42,087 synthesized cells at ``THREADS`` = 8 and 38,754 at
-``THREADS`` = 6 (run 7), so no accepted value comes near 31,000. ``THREADS`` is
-therefore 6, the accepted value nearest the planned size, and the planned size
-of about 31,000 placed cells is corrected to the size measured at the freeze at
-``THREADS`` = 6, given below (design review T8). Four parts make up most of it:
-the flip-flops, the register file's read selection, scan, and the buffers that
-the kit's fanout limit of 8 asks for.
+as the main lever, with 6 to 10 threads accepted after trial synthesis. No
+accepted value came near that size (run 7: 42,087 synthesized cells at
+``THREADS`` = 8 and 38,754 at 6), so releases 1.0 to 1.2 took six threads,
+the value nearest it, and the planned size was corrected to the 36,239 placed
+cells of the six-thread freeze (run 15, design review T8). The derivative
+takes the planned eight threads, so that every band of the filterbank has its
+thread, and it does not meet the planned size either. Its trial placement
+(run 26) has 40,115 cells, 29% over 31,000. The same parts make up most of it
+as at six threads: the flip-flops, the register file's read selection, and
+the buffers that scan and the kit's fanout limit of 8 ask for.
+
+Going from six to eight threads adds 3,365 synthesized cells and 81,996 um2
+to the six-thread freeze (34,982 cells and 648,026 um2 in run 15), and the
+register file takes 68% of that area. Its synthesized area grows from 170,040 um2 (run 14)
+to 225,843 um2 (run 26), with 512 more flip-flops and a 32:1 instead of a
+24:1 selection on each of the 192 read bits.
 
 Cells are counted as in the run table, standard cells without fill, macros and
 antenna diodes.
 
-.. list-table:: Size at the freeze, ``THREADS`` = 6, run 15
+.. list-table:: Size of the trial placement, ``THREADS`` = 8, run 26
    :header-rows: 1
 
    * - Part, after placement
      - Cells
      - Cell area (um2)
-   * - Flip-flops, all of them scan flip-flops, the register file's included
-     - 6,565
-     - 416,904
+   * - Flip-flops, all of them scan flip-flops, the register file's 2,048
+       included
+     - 7,736
+     - 491,323
    * - Register-file logic, the read selection of the three read ports and the
        write multiplexers
-     - 5,124
-     - 65,369
-   * - Scan, the buffering of ``scan_en``, ``test_mode`` and the chains' ports
-       (the scan multiplexer is inside each scan flip-flop)
-     - 1,037
-     - 7,552
-   * - Fanout and long-wire buffers of synthesis and placement repair
-     - 4,927
-     - 38,819
+     - 6,783
+     - 87,487
+   * - Buffers of synthesis, scan and placement repair (fanout and long-wire
+       buffers, the buffering of ``scan_en``, ``test_mode`` and the chains'
+       ports)
+     - 6,807
+     - 53,197
    * - Tie cells, one for each eight flip-flop inputs held constant
-     - 1,015
-     - 7,366
+     - 1,132
+     - 8,216
    * - Other logic, clock gates included
-     - 17,571
-     - 203,619
-   * - Placed cells, the corrected planned size
-     - 36,239
-     - 739,629
+     - 17,657
+     - 197,702
+   * - Placed cells
+     - 40,115
+     - 837,924
    * - Synthesized cells
-     - 34,982
-     - 648,026
-   * - Cells at sign-off, after the clock tree, repair and the ECO
-     - 41,387
-     - 879,846
+     - 38,347
+     - 730,022
+
+The count at sign-off, after the clock tree, repair and the ECO stage, comes
+from the derivative's first full pass.
 
 Floorplan
 ---------
 
-The outline is a 3:2 rectangle, sized at the floorplan from the synthesized
-area at 52% starting utilization, as OpenROAD's ``initialize_floorplan``
-counts it (cells and macros over the core). The script
-``flow/floorplan_size.tcl`` derives the core from the netlist each time. The
-freeze at ``THREADS`` = 8 (run 13) gave a die of 1,930.56 x 1,288.98 um. The
-smaller netlist at ``THREADS`` = 6 gives a smaller outline, about
-1,856 x 1,237 um by the estimate of design review T7, and a new freeze fixes
-it. For the netlist of that freeze:
+The outline is a 3:2 rectangle, sized from the synthesized area at 52%
+starting utilization, as OpenROAD's ``initialize_floorplan`` counts it (cells
+and macros over the core). ``flow/floorplan_size.tcl`` derives it from the
+netlist at every run until the derivative's RTL freeze, when the outline
+joins the locked limits as a goal on the die area (design review D4). The
+script solves the die height from the area, the margins and the 3:2 ratio,
+rounds the core height to whole rows of 3.78 um and then the core width to
+whole sites of 0.48 um. For the trial netlist:
 
-.. list-table:: Outline at the freeze, ``THREADS`` = 6, run 15
+.. list-table:: Outline of the trial synthesis, ``THREADS`` = 8, run 26
    :header-rows: 1
 
    * - Quantity
      - Value
    * - Synthesized cell area
-     - 648,026 um2
+     - 730,022 um2
    * - Macro area (five 784.48 x 118.78 um, one 416.64 x 118.78 um)
      - 515,391 um2
-   * - Core at 52%, width W by height H
-     - 1,838.40 x 1,217.16 um
+   * - Cells and macros
+     - 1,245,413 um2
+   * - Core, width W by height H (333 rows)
+     - 1,903.20 x 1,258.74 um, filled to 51.99%
    * - Die, with margins of 10.08 and 11.34 um
-     - 1,858.56 x 1,239.84 um
+     - 1,923.36 x 1,281.42 um (2.46 mm2)
 
-The first estimate of the plan (0.60 mm2 of cells, a core of about
-1,790 x 1,200 um) was replaced by the synthesized figures (design review R10).
+The estimate made before the trial, from release 1.2's RTL and the step from
+six to eight threads between runs 13 and 14 (about 731,000 um2 of cells, a die
+of about 1,916 x 1,287 um), came within 0.2% of the synthesized area. The
+six-thread releases kept the outline of their freeze, 1,858.56 x 1,239.84 um
+(run 15).
 
-The macros keep R0 or MX, and each one's pin edge faces open logic.
+The macros keep release 1.2's arrangement, and the floorplan stage places
+them by query from the core's edges. Each keeps R0 or MX, and each one's pin
+edge faces open logic.
 
-* Coefficient banks 0 and 1 sit in the north-west and north-east corners, R0,
+.. list-table:: Macro placement of run 26, lower-left corners in die coordinates
+   :header-rows: 1
+
+   * - Macro
+     - Unit
+     - Orientation
+     - Corner (um)
+     - Pins face
+   * - Coefficient bank 0
+     - ``u_coef_bank0``
+     - R0
+     - 10.08, 1,149.12
+     - south
+   * - Coefficient bank 1
+     - ``u_coef_bank1``
+     - R0
+     - 1,128.48, 1,149.12
+     - south
+   * - State bank 0
+     - ``u_state_bank0``
+     - MX
+     - 569.28, 398.50
+     - north
+   * - State bank 1
+     - ``u_state_bank1``
+     - R0
+     - 569.28, 279.72
+     - south
+   * - Frame buffer
+     - ``u_frame_buffer``
+     - MX
+     - 10.08, 11.34
+     - north
+   * - Op list
+     - ``u_op_store``
+     - MX
+     - 1,496.64, 11.34
+     - north
+
+* Coefficient banks 0 and 1 sit in the north-west and north-east corners,
   pins facing south onto the datapath.
-* State banks 0 (MX, pins up) and 1 (R0, pins down) stand back to back,
-  centred, with their lower edge 150 um above the south macros. This leaves
-  corridors of (W - 784.48) / 2 on either side, 526.96 um, and a datapath
+* State banks 0 and 1 stand back to back, centred, with their lower edge
+  150 um above the south macros (149.60 um on the row grid). This leaves
+  corridors of (W - 784.48) / 2 on either side, 559.36 um, and a datapath
   band of H - 625.12 between the state pair and the coefficient banks,
-  592.04 um (design review R9).
-* The frame buffer (MX) and the op list (MX) sit in the south-west and
-  south-east corners with their pins facing up. The stream and load pins use
-  the south edge between them, W - 1,201.12 wide, 637.28 um.
+  633.62 um (631.84 um between the macro edges on the row grid). At six
+  threads these were 526.96 and 592.04 um (design review R9).
+* The frame buffer and the op list sit in the south-west and south-east
+  corners with their pins facing up. The stream and load pins use the south
+  edge between them, W - 1,201.12 wide, 702.08 um, of which 662.08 um lie
+  between their halos.
 * Halos are 40 um on a macro's pin edge and 20 um elsewhere.
 
-The 178 south pins are spread evenly between the halos of the frame buffer
-and the op list, at the largest multiple of the 0.48 um Metal2 track pitch
-that fits, up to 4.8 um. At the freeze at ``THREADS`` = 6 that is a pitch of
-2.88 um, and the pins take 510.0 um (design review T7).
+The pins of each edge are spread evenly between the halos of the SRAMs at its
+ends, at the largest multiple of the track pitch (0.48 um on Metal2, 0.42 um
+on Metal3) that fits, up to 4.8 um. The 178 south pins get 3.36 um and take
+594.72 um from x = 848.16 um. The 86 west pins and the 20 east pins get
+4.62 um. At six threads the south pitch was 2.88 um.
 
 The register file and the four lanes fill the datapath band, lane 0 westmost
 under coefficient bank 0. The scheduler, decode and the core side of the
