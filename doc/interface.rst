@@ -7,8 +7,8 @@ results to the synthesis filterbank. This note describes everything that can be
 seen at its ports and registers. It is written so that the block can be verified
 from it without reading the RTL.
 
-The block has six threads (``THREADS`` = 6), one for each of bands 0 to 5.
-Sizes below are for six threads unless a formula in ``THREADS`` is given.
+The block has eight threads (``THREADS`` = 8), one for each of bands 0 to 7.
+Sizes below are for eight threads unless a formula in ``THREADS`` is given.
 
 Ports
 -----
@@ -51,7 +51,7 @@ Ports
      - in
      - 4
      - clk_core
-     - Band of the frame, 0 to 15. Bands 0 to 5 have a thread
+     - Band of the frame, 0 to 15. Bands 0 to 7 have a thread
    * - ``s_axis_tlast``
      - in
      - 1
@@ -76,7 +76,7 @@ Ports
      - out
      - 4
      - clk_core
-     - Band of the frame, 0 to 5, so bit 3 is always 0
+     - Band of the frame, 0 to 7, so bit 3 is always 0
    * - ``m_axis_tlast``
      - out
      - 1
@@ -228,7 +228,7 @@ The block handles each frame as follows.
   the band's two input slots in the frame buffer. The band's thread becomes
   able to run it once the TLAST beat has been written into the frame buffer,
   not when it is accepted.
-* A frame of bands 6 to 15 (``THREADS`` to 15), which have no thread, is
+* A frame of bands 8 to 15 (``THREADS`` to 15), which have no thread, is
   accepted and discarded through its TLAST beat. Its beats are taken at the
   usual rate, whatever their number, and none of them is written into the
   frame buffer. No thread wakes, no output frame follows, and no status bit or
@@ -327,9 +327,10 @@ writes and are acknowledged normally.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x47560206
+     - 0x47560208
      - Bits 31:16 0x4756, bits 15:8 the revision (1 in release 1.0, 2 from
-       release 1.1), bits 7:0 ``THREADS``. Release 1.0 reads 0x47560106
+       release 1.1), bits 7:0 ``THREADS``. The six-thread releases read
+       0x47560106 (1.0) and 0x47560206 (1.1 and 1.2)
    * - 0x0001
      - ``STATUS``
      - RO
@@ -374,8 +375,7 @@ writes and are acknowledged normally.
      - ``PERF_READY_CYCLES``
      - RO
      - 0
-     - Cycles in which six or more threads are active, which at
-       ``THREADS`` = 6 are the cycles in which all six are
+     - Cycles in which six or more of the eight threads are active
    * - 0x0107
      - ``PERF_ISSUED``
      - RO
@@ -451,8 +451,8 @@ the earliest, and that wait has no bound of its own (a band stalled by
 ``m_axis`` holds its next first beat at the head).
 
 ``THREAD_ENABLE``, ``FRAME_DONE``,
-``IRQ_ENABLE`` and ``THREAD_ACTIVE`` have one bit a thread, bits 5:0
-(``THREADS`` bits). Their bits 31:6 read 0, and writes to them are ignored.
+``IRQ_ENABLE`` and ``THREAD_ACTIVE`` have one bit a thread, bits 7:0
+(``THREADS`` bits). Their bits 31:8 read 0, and writes to them are ignored.
 
 Memory maps
 ~~~~~~~~~~~
@@ -476,13 +476,10 @@ For other thread counts a bank region is the largest power of two that fits
 ``256 / ceil(THREADS / 2)`` words, and an op-list region the largest power of
 two that fits ``256 / THREADS`` words.
 
-The threads therefore use words 0 to 191 of each coefficient and state bank
-and of the op list, and words 0 to 95 of the frame buffer (16 x ``THREADS``).
-Words 192 to 255 of each bank and of the op list are owned by no thread. No
-operation reads or writes them, while the load port and the register port
-reach them like any other word. The block never writes frame-buffer words 96
-to 255, and a read of them through ``BANK_READ`` returns whatever the SRAM
-holds.
+The threads therefore use every word of each coefficient and state bank and
+of the op list, and words 0 to 127 of the frame buffer (16 x ``THREADS``).
+The block never writes frame-buffer words 128 to 255, and a read of them
+through ``BANK_READ`` returns whatever the SRAM holds.
 
 Interrupt
 ~~~~~~~~~
@@ -584,7 +581,7 @@ Where requests meet
    * - A frame for a busy thread
      - Written into the band's other input slot if that is free, and run when
        the current frame ends. With both slots full the stream stalls.
-   * - A frame for a disabled thread, or for a band of 6 or above
+   * - A frame for a disabled thread, or for a band of 8 or above
      - Discarded. Frames already complete in a disabled band's slots stay and
        run when the thread is enabled again. A thread that is disabled while
        active completes its frame.
