@@ -1,11 +1,16 @@
 Galium-VDSP integration notes
 =============================
 
-Galium-VDSP is one flat hard macro on IHP SG13G2. It runs the per-band filters
-between the analysis and the synthesis filterbank with six hardware threads
-(``THREADS`` = 6), one per band, on a 137 MHz core clock, and it is configured
-by the host through a register port on the 24.576 MHz configuration clock. The
-chip places one instance of it.
+Galium-VDSP is one flat hard macro on IHP SG13G2, ``galium_vdsp8``. It runs
+the per-band filters between the analysis and the synthesis filterbank with
+eight hardware threads (``THREADS`` = 8), one per band, on a 137 MHz core
+clock, and it is configured by the host through a register port on the
+24.576 MHz configuration clock. The chip places one instance of it.
+
+The block is not signed off yet. Its outline below is the one that its trial
+synthesis gives (run 26), and the RTL freeze fixes it. Its views, clock
+arrival, power and drop figures come from its first sign-off run. Where this
+note gives a figure of an earlier release, it names the release.
 
 The block and its views
 -----------------------
@@ -45,9 +50,8 @@ session a corner, with the SDC's driving cells and loads taken out so that
 the chip's own are not counted twice. They hold the setup and hold of every
 input to ``clk_core`` or ``clk_cfg``, the clock-to-output of every output,
 the pin capacitances, the clock pins' insertion delay and the block's area.
-The area is the outline's (1,858.56 x 1,239.84 um, 2,304,317.03 um2), not the
-cell area, and ``make check-views`` holds it to the LEF. The models leave out
-the following.
+The area is the outline's, not the cell area, and ``make check-views`` holds
+it to the LEF. The models leave out the following.
 
 * Scan shift. ``scan_en`` and ``test_mode`` are held at 0, so they have no
   arcs, and ``scan_in`` and ``scan_out`` carry only their functional timing.
@@ -56,9 +60,9 @@ the following.
 * Derates, clock uncertainty and reconvergence pessimism. The setup and hold
   values are single numbers that hide about 2 ns of the block's clock
   latency, so the chip's derate does not reach that part. On
-  ``s_axis_tdata[0]`` at the slow corner this is about 0.19 ns of pessimism
-  that the model lacks (one path, an estimate), so the chip needs that margin
-  or flat timing with the netlist and SPEF.
+  ``s_axis_tdata[0]`` at the slow corner this was about 0.19 ns of pessimism
+  that release 1.0's model lacked (run 15, one path, an estimate), so the
+  chip needs that margin or flat timing with the netlist and SPEF.
 * Slew dependence of the checks. Setup and hold are scalars, and
   clock-to-output is a single table of the latest arrival, which the chip's
   hold checks use as well.
@@ -68,28 +72,25 @@ the following.
   limits. ``VDD`` and ``VSS`` appear as plain input pins.
 
 ``make check-views`` compares each model with flat timing of the netlist and
-SPEF at the ports and passes within 20 ps (run 13c's database: setup and
-hold within 0.1 ps, clock-to-output within 11.7 ps).
+SPEF at the ports and passes within 20 ps. On release 1.2's views (run 25)
+every arc was within 4.2 ps.
 
 The same target tries the LEF as a chip router sees it. It places the LEF as
 the only macro of a test die, runs a net from each signal pin to an IO pin
 on the facing die edge, and routes them on Metal1 to Metal5 with the
 platform's tracks. It fails on a pin without an access point, a net left
-open and any router violation. On run 17's LEFs of both releases every pin
-has an access point and the 284 nets route with no violation.
-``make views-discard`` and ``make check-views-discard`` do the same for
-release 1.1 into ``build/views_discard/``. Its pins and outline are release
-1.0's, and its timing models have the same 328 setup, 326 hold and 228
-clock-to-output arcs.
+open and any router violation. On release 1.2's LEF (run 25) every pin had
+an access point and the 284 nets routed with no violation.
 
 Outline
 -------
 
-The outline is a 3:2 rectangle of 1,858.56 x 1,239.84 um, with its origin at the
-lower-left corner. The core is inset by 10.08 um on the west and east sides and
-11.34 um on the south and north sides. Edges below are named for the block
-placed in R0. The south edge faces the filterbank and the DMA, as the
-requirements place them.
+The outline is a 3:2 rectangle of 1,923.36 x 1,281.42 um in the trial floorplan
+(run 26), with its origin at the lower-left corner. It follows the synthesized
+area until the RTL freeze fixes it. The core is inset by 10.08 um on the west
+and east sides and 11.34 um on the south and north sides. Edges below are named
+for the block placed in R0. The south edge faces the filterbank and the DMA, as
+the requirements place them.
 
 Pins
 ----
@@ -158,14 +159,16 @@ west and east edges, in the order of the table, interface after interface.
 That is 178 pins on the south edge, 86 on the west and 20 on the east. On each
 edge the pins are spread evenly over the span between the halos of the SRAMs at
 its ends, at the largest multiple of the routing track pitch (0.48 um on
-Metal2, 0.42 um on Metal3) that fits, up to 4.8 um. The exact positions are in
-the LEF. The full pin order is given in the interface specification, Pin
-placement.
+Metal2, 0.42 um on Metal3) that fits, up to 4.8 um. In the trial floorplan
+(run 26) the south pins stand at a pitch of 3.36 um from x = 848.16 um to
+x = 1,442.88 um, and the west and east pins at 4.62 um. The exact positions
+are in the LEF. The full pin order is given in the interface specification,
+Pin placement.
 
 The pins lie on the block's own track grid (0.48 um on Metal2, 0.42 um on
-Metal3), which is not the platform's default grid. With the platform's
-tracks, 245 of the 284 pins have no track through their centre, and the
-router reaches them with a short jog off the track.
+Metal3), which is not the platform's default grid. A pin with no platform
+track through its centre is reached by the router with a short jog off the
+track (245 of the 284 pins in releases 1.0 to 1.2).
 
 Supply pins and the chip's grid
 -------------------------------
@@ -184,9 +187,10 @@ The chip drops its own grid onto these straps:
 * Every TopMetal1 strap of both nets is connected. The block's drop analysis
   feeds each strap as a pin, and a strap left open raises the drop under it.
 * The limit on static drop, 3% per rail, is shared between the chip and the
-  block, because their drops add. The block's own drop measured from its
-  straps is 0.11% on VDD and 0.08% on VSS (run 15), so the chip's grid
-  must keep its drop at the straps within the rest.
+  block, because their drops add. The chip's grid must keep its drop at the
+  straps within what the block leaves. The block's own drop measured from
+  its straps comes from its sign-off run (release 1.2 had 0.05% on VDD and
+  0.09% on VSS in run 25).
 
 TopMetal2
 ---------
@@ -238,61 +242,33 @@ reason, and flat timing at the chip level must keep that bound. The block's
 constraints use a setup uncertainty of 220 ps, a hold uncertainty of
 50 ps and 5% derating on cells and nets.
 
-The block's port budgets count from the mean arrival of each clock at the
-block's port registers. The chip's clock must therefore be balanced to those
-registers, with the block's insertion delay taken from the final views
-(2.33 ns at the slow corner in run 15, sign-off's clock latency of ``clk_core``).
-
-Release 1.2 drops in at release 1.1's place: the same ports, pins, pin
-order and outline (sign-off's ``[frozen]`` check against release 1.0's
-floorplan database), and the same clock arrival at the port registers within
-0.1 ns at the slow and fast corners, so that the chip's balance to them
-holds. In run 25 the four interfaces' means were within 0.056 ns of release
-1.1's (``scripts/clock_tree``). Its mean insertion delay over all registers
-is larger (2.54 ns at the slow corner in run 25, against 2.34 ns), because
-most registers now sit below clock gates, and the port registers have clock
-branches of their own. The chip must therefore balance to the port
-registers' arrival, not to the Liberty models' clock-tree latency, which
-covers all registers: 1.93 to 3.09 ns at the slow corner and 0.87 to
-1.38 ns at the fast corner in run 25, against release 1.1's 1.44 to 2.59 ns
-and 0.71 to 1.28 ns.
-
-The models' port arcs differ from release 1.1's by the data paths inside the
-block. At the slow corner in run 25 the inputs' setup arcs moved by -0.94 to
-+0.71 ns, their hold arcs by -0.71 to +0.94 ns, and the clock-to-output arcs
-by -0.63 to +0.66 ns, all within the port budgets that sign-off holds. The
-chip's own paths to and from the block must be timed again with the new
-models.
+The block's port budgets count from the mean clock arrival at all flip-flops
+of each clock. Each port interface (``s_axis``, ``m_axis``, ``ld`` and
+``cfg``/``irq``) has a clock branch of its own, aimed at that mean, and
+sign-off holds every port register within 0.5 ns of it (specification, Clock
+tree). The chip's clock must be balanced to the
+block's port registers, not to the Liberty models' clock-tree latency, which
+covers all registers. The port registers' arrival at the slow and fast
+corners comes from the block's sign-off run.
 
 Power by mode of use
 --------------------
 
-Power is the sign-off command's figure on the locked ``workload`` bench run at
-the typical corner (1.20 V, 25 C), averaged over the whole run, and the
-project's own estimate for the parts of the run (the same netlist, activity
-and SPEF, within 0.6% of sign-off's).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mode
-     - Release 1.1 (run 17)
-     - Release 1.2 (run 25)
-   * - Whole ``workload`` run, 83,218 cycles
-     - 33.90 mW
-     - 17.59 mW
-   * - Idle: threads waiting, ports and register port watching
-     - 32.6 mW
-     - 16.3 mW
-   * - Frame sets, six bands each, 2,824 cycles
-     - 67.8 mW
-     - 56.6 mW
+Power is the sign-off command's figure on the ``workload`` bench run at the
+typical corner (1.20 V, 25 C), averaged over the whole run, and the project's
+own estimate for the parts of the run (the same netlist, activity and SPEF).
+The block is held to 24.0 mW over the whole run. Its figures for the whole
+run, the idle part and the frame sets of eight bands come from its sign-off
+run.
 
 A hearing aid's core idles far longer between frame sets than the workload
-does, so the idle figure sets the block's share of the battery. In idle,
-release 1.2 still clocks 670 registers every cycle (port pin registers and
-handshakes, thread state and wake logic, the frame tracker, the arbiters'
-wait counters) and 395 free clock buffers, 15.0 mW of the 16.3.
+does, so the idle figure sets the block's share of the battery. Release 1.2,
+with the same clock gates at six threads, drew 16.3 mW in idle, 15.0 mW of
+it in the 670 registers and 395 clock buffers that stay on the free-running
+clock (run 25).
+
+Port budgets
+------------
 
 .. list-table::
    :header-rows: 1
@@ -377,25 +353,19 @@ gates take ``scan_en`` as their test enable.
    * - Chains
      - Ports
      - Clock
-     - Length in release 1.0
-     - Length in release 1.1
-     - Length in release 1.2 (run 25)
+     - Length (run 26)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
-     - 803 flip-flops in chains 0 to 6, 800 in chain 7
-     - 804 in chain 0, 836 in chain 3, the others as in release 1.0
-     - 808 in chains 0 to 6, 805 in chain 7
+     - 949 flip-flops each
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``clk_cfg``
      - 144 flip-flops
-     - 144 flip-flops
-     - 144 flip-flops
 
-Release 1.1's ECO adds its event flop to chain 0 and its 33 register flops
-to chain 3, each between two existing flops, so no chain's first or last flop
-changes. No chain mixes the clocks, so no lockup latch is needed. In scan shift
+The 7,736 scan flip-flops are stitched at placement, and the lengths above
+are those of the trial placement. No chain mixes the clocks, so no lockup
+latch is needed. In scan shift
 ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, and the tester
 drives the scan inputs and strobes the scan outputs within 10 ns of the edge.
 ``test_mode`` bypasses the reset synchronizers, so the tester drives both
@@ -412,18 +382,41 @@ functional SDC still times the scan ports, ``scan_in[7:0]`` and
 Bands
 -----
 
-The block has a thread for each of bands 0 to 5 (``THREADS`` bands), so the
-analysis filterbank must send only those bands. A frame of bands 6 to 15 is
-accepted and discarded. The block takes its beats up to the TLAST beat and
-writes none of them, no output frame follows, and no status bit or interrupt
-records it. Frames of a band whose thread is disabled in ``THREAD_ENABLE``
-are discarded in the same way. Release 1.1 counts every discarded frame in
-``EVENT_FRAME_DISCARDED`` (0x010C), so firmware can tell a misconfigured
-filterbank from a quiet one; release 1.0 has no such count. The interface
+The block has a thread for each of bands 0 to 7 (``THREADS`` bands), so the
+analysis filterbank must send only those bands, and ``m_axis_tuser[3]`` is
+always 0. A frame of bands 8 to 15 is accepted and discarded. The block takes
+its beats up to the TLAST beat and writes none of them, no output frame
+follows, and no status bit or interrupt records it. Frames of a band whose
+thread is disabled in ``THREAD_ENABLE`` are discarded in the same way. Every
+discarded frame is counted in ``EVENT_FRAME_DISCARDED`` (0x010C), so firmware
+can tell a misconfigured filterbank from a quiet one. The interface
 specification, Input stream and Register map, gives the full rules.
 
-Known limits of the release
----------------------------
+Earlier releases
+----------------
+
+Releases 1.0 to 1.2 are signed-off six-thread blocks with the top module
+``galium_vdsp``, ``ID`` 0x47560106 (1.0) or 0x47560206 (1.1 and 1.2), bands 0
+to 5 and an outline of 1,858.56 x 1,239.84 um with the same ports and pin
+order. They stay at their release commits, fae965a for 1.0 and 1.1 and
+5f2cc31 for 1.2, where ``make release-tree RELEASE_COMMIT=...`` builds them
+in a worktree under build/, and the integration notes at those commits
+apply to them.
+
+Release 1.2 drops in at release 1.1's place. It keeps the ports, pins, pin
+order and outline (sign-off's ``[frozen]`` check against release 1.0's
+floorplan database), and its port registers' clock arrival stays within
+0.1 ns of release 1.1's at the slow and fast corners (0.056 ns at most in
+run 25), so a chip balanced to release 1.1's port registers keeps its
+balance. Its port arcs moved against release 1.1's by -0.94 to +0.71 ns
+(input setup), -0.71 to +0.94 ns (input hold) and -0.63 to +0.66 ns
+(clock-to-output) at the slow corner, within the port budgets, so the chip's
+paths to it had to be timed again. The derivative drops in for none of them.
+Its outline, pin positions, clock arrival and port arcs are its own, and it
+serves bands 6 and 7 as well.
+
+Known limits
+------------
 
 * The timing models leave out scan shift, derates and uncertainty, as listed
   under the views above. Chip timing in scan shift, and any check that needs
@@ -431,53 +424,42 @@ Known limits of the release
 * The pin access trial of ``make check-views`` places the LEF in R0 only,
   in a test die with no other logic, so it says nothing of the chip's
   congestion along the block's edges.
-* In release 1.0, frames of bands 6 to 15 are dropped without a flag, as
-  described under Bands. Release 1.1 counts them.
-* Three mutants of release 1.0's RTL survive its bench. In release 1.1 the
-  bench kills the third and two survive:
+* The derivative's mutant figures come from its sign-off run. On the same
+  RTL at six threads, the benches of releases 1.1 and 1.2 did not see the
+  faults below (release 1.2's mutant run caught 29 of 30 and 18 of 20
+  control in run 25). Release 1.2's bench was locked as release 1.1's, so
+  no check could be added for them there.
 
-  - A port wait counter that counts every cycle, idle or granted. Its
-    reservation flag is still cleared while the port is idle, but a waiting
-    register-port read of the frame buffer then reserves after one to eight
-    cycles instead of eight and holds off bookings that the pipeline may
-    make. Release 1.1's ``conflict`` run reads ``EVENT_BANK_CONFLICT``
-    after register-port reads that never wait eight cycles and expects 0; the
-    mutant gives 4. Release 1.0's bench has no such check.
-  - An op-list read enable that stays high during an op-list write. The
-    macro then also drives the written word on its output, which op_store's
-    read register loads but nothing reads in that cycle. Only the macro's
-    read power changes, so no port or register value shows it.
   - A register-port request that is not masked in the cycle after its grant.
     The second read of state bank 1 takes a slot that nobody else wanted and
     returns a word that is not used, and the request is withdrawn a cycle
     later, before it could reserve. No port or register value shows it.
-
-  Each of the two breaks a memory access rule of the specification, which
-  release 1.1's RTL asserts, but the mutant check runs without assertions.
-* Release 1.2's drawing of mutants (29 of 30 caught, 18 of 20 control)
-  leaves the register-port one above and two more in ``core_regs``. The bench
-  is the locked bench of release 1.1, so no check could be added for them:
-
+  - An op-list read enable that stays high during an op-list write. The
+    macro then also drives the written word on its output, which op_store's
+    read register loads but nothing reads in that cycle. Only the macro's
+    read power changes, so no port or register value shows it.
   - The request copy's gate enable with its ``state == IDLE`` term held
     true. The copy then loads again while a request is high, but the
     ``clk_cfg`` side holds the crossing's address and data for the whole
     transfer (asserted in ``cfg_port``), so it loads the same value and no
     port or register shows it.
   - Bit 19 of the write-through counter's increment held at 1. The counter
-    would read wrong, but the bench checks it only for 0 after a clear and
-    covers it being non-zero; it never compares the count with the model.
-    Release 1.1's bench did the same, where this mutant was not drawn.
-* A fault tried by hand in a scratch copy also passes the bench: the load
-  descriptor's gate enable without its beat term. With a source that keeps
-  ``ld_valid`` high, ``ld_ready`` then stays high one beat too long and a
-  fifth beat is taken for a four-beat load. The bench never offers a beat
-  beyond a load's length and never checks when ``ld_ready`` falls.
-* The bench's check of a clearing write of ``CONTROL`` takes a discarded
+    would read wrong, but the bench checked it only for 0 after a clear and
+    covered it being non-zero. It never compared the count with the model.
+  - The load descriptor's gate enable without its beat term, a fault tried
+    by hand in a scratch copy. With a source that keeps ``ld_valid`` high,
+    ``ld_ready`` then stays high one beat too long and a fifth beat is taken
+    for a four-beat load. The bench never offered a beat beyond a load's
+    length and never checked when ``ld_ready`` falls.
+
+  The first two break a memory access rule of the specification, which the
+  RTL asserts, but the mutant check runs without assertions.
+* Release 1.2's check of a clearing write of ``CONTROL`` takes a discarded
   frame's TLAST beat to leave the input FIFO's head within one ``clk_cfg``
   cycle of being taken. The RTL gives three ``clk_core`` edges (21.9 ns) only
   when no beat of a valid frame waits ahead of it in the FIFO (interface
   specification, Register map). Behind a first beat that waits for a slot
-  the wait has no bound, and the bench does not send that case around a
+  the wait has no bound, and that bench did not send that case around a
   clearing write.
 * A core register access repeated across the register port's crossing is
   guarded only by an RTL assertion, as the design review's case S6 records.
