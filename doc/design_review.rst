@@ -456,3 +456,82 @@ cycles. Rows P1 to P5 keep what was shown.
        0.056 ns at most); the views' clock latency against release 1.1's
        (run 25's ``clk_core`` tree 1.93 to 3.09 ns at slow against 1.44 to
        2.59 ns, the port registers within 0.056 ns)
+
+Eight-thread derivative
+-----------------------
+
+The derivative ``galium_vdsp8`` is the same RTL at ``THREADS`` = 8 as a hard
+macro with its own outline, and it replaces the six-thread block in the tree.
+One reviewer with no part in the plan read the requirements, the plan's
+section on the derivative and the built design (RTL, bench, case generator,
+floorplan and report scripts, sign-off configurations and the sign-off
+command's help, run records) and worked cases through them at eight threads.
+The outline, band and corridor heights, south pin pitch, frame-set cycles and
+power estimate were computed again and hold. CI time and memory at eight
+threads were not checked, since no record gives their breakdown. Rows D1 to
+D5 keep what was shown.
+
+Of the runs named below, run 26 ran the derivative's floorplan stage on its
+trial netlist (D3). The bench runs of D1 and D2, the lock of D4 and a build
+of release 1.2 through the worktree target (D5) are not yet recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The port-starvation case cannot be written at eight threads. Its load
+       goes to the state-bank words that no thread owns, which start at
+       64 x (8 / 2) = 256, so no word is left. The case generator's own
+       assertion stops it, and the ``conflict`` run fails.
+     - serious
+     - At any thread count, three odd threads keep state bank 1 busy while
+       the load port writes the region of a fourth odd thread, which gets no
+       frame in that part of the run. The model's case matches.
+     - ``conflict`` run at eight threads, whose starvation part fails unless
+       the load port waits past eight cycles and reaches its reservation on
+       state bank 1; the cases check in CI
+   * - D2
+     - The bench cannot test a wrapper. Sign-off's bench overrides no
+       parameter and instantiates the design once as ``dut``, and the bench
+       named ``galium_vdsp``. A wrapper ``galium_vdsp8`` would therefore be
+       simulated at six threads (``ID`` 0x47560206), and every eight-thread
+       case would stop on its thread count.
+     - serious
+     - The top module itself is renamed ``galium_vdsp8``, with ``THREADS`` = 8
+       by default. The bench names its design module through a define, so
+       the same bench also runs on release 1.2's RTL.
+     - Every bench run on the derivative, each reading ``ID`` 0x47560208; one
+       recorded run of the bench on release 1.2's RTL with six-thread cases
+   * - D3
+     - A wrapper adds a hierarchy level. Synthesis keeps the hierarchy, and
+       the floorplan stage, the floorplan check, the register-file report and
+       the clock-tree and power scripts find instances by exact path
+       (``u_coef_bank0/u_sram/u_macro``, ``u_datapath/u_regfile``), so the
+       floorplan stage would stop on a missing instance.
+     - moderate
+     - No wrapper, since the top module is renamed. Scripts find objects by
+       query and stop when a name matches nothing.
+     - The derivative's floorplan stage and the floorplan check in CI
+   * - D4
+     - The derivative's outline goal stood in its own sign-off
+       configuration, which the project can edit, while the requirements put
+       the outline among the locked targets from the RTL freeze on.
+     - moderate
+     - The outline that the derivative's freeze gives joins the locked limits
+       as a goal on the die area. Closure to sign-off follows that freeze.
+     - ``signoff lock`` with the outline goal, from the freeze on
+   * - D5
+     - Keeping the six-thread block beside the derivative puts two hard
+       macros in a tree that holds one design, and signs off a released
+       block again only because a shared flow changed.
+     - moderate
+     - The derivative is the design in the tree. Releases 1.0 to 1.2 stay at
+       their release commits and are built there.
+     - The README's release table; ``make release-tree`` building release
+       1.2 from commit 5f2cc31
