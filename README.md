@@ -40,13 +40,15 @@ figures are those that `model/galium_model.py` prints at eight threads.
 **`galium_vdsp8` is not signed off.** Run 26 synthesized it at eight threads, derived its outline
 at 52% in a 3:2 rectangle and placed it. The worst placed setup slack is +0.03 ns, and neither
 the register-file read nor the issue select is among the worst paths, so the trial called for no
-RTL change. Sign-off's early check passed on the placed database. Its RTL freeze fixes the
-outline, which then joins the locked limits in signoff/galium_vdsp8.limits.toml, and closure to
-SIGNOFF PASS follows it.
+RTL change. Sign-off's early check passed on the placed database. The routed, power and
+sign-off figures of the table come from the same run's full pass to GDS. The RTL freeze then
+fixes the outline, which joins the locked limits in signoff/galium_vdsp8.limits.toml, and closure
+to SIGNOFF PASS follows it.
 
 Its 40,115 placed cells are 29% over the requirement's size of about 31,000 placed cells, against
-17% for the six-thread freeze (36,239 in run 15). The specification's Size section gives the parts. Known weaknesses
-that do not fail a check are listed in the integration notes, Known limits.
+17% for the six-thread freeze (36,239 in run 15). The specification's Size section gives the
+parts. Known weaknesses that do not fail a check are listed in the integration notes, Known
+limits.
 
 ## Earlier releases
 
