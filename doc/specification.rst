@@ -497,8 +497,8 @@ delay buffers in front of its root. They are placed as ``buf_4``, and the
 ECO stage sizes them (``buf_1`` to ``buf_16``) on the extracted wires so
 that the branch's mean arrival comes closest to that of all flip-flops of
 the clock at the slow and fast corners. The ``cfg``/``irq`` branch hangs on
-the ``clk_cfg`` port and has none. Sign-off holds every port register
-within 0.5 ns of the mean.
+the ``clk_cfg`` port and has no delay buffers. Sign-off holds every port
+register within 0.5 ns of the mean.
 
 Port registers that stand early make hold repair put delay cells on output
 paths, which then move the outputs later at the filterbank. With the
