@@ -46,48 +46,54 @@ puts "Clock fanout: $added buffers added"
 # its place in the tree.
 # Two SRAMs can share the net at the chain's end (the state banks, which
 # stand back to back, in run 26), so the chain starts at a net whose sinks
-# are all SRAM clock pins.
+# are all SRAM clock pins. One bank's own chain then has to go first, so the
+# pins are searched again until nothing is removed.
 set removed 0
-set done {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set first [[$inst findITerm A_CLK] getNet]
-  if {[lsearch -exact $done $first] >= 0} continue
-  lappend done $first
-  set net $first
-  set chain {}
-  while 1 {
-    set driver {}
-    set sinks 0
-    set macro_sinks 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal]} {
-        incr sinks
-        incr macro_sinks [[[$iterm getInst] getMaster] isBlock]
+while 1 {
+  set pass 0
+  set done {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set first [[$inst findITerm A_CLK] getNet]
+    if {[lsearch -exact $done $first] >= 0} continue
+    lappend done $first
+    set net $first
+    set chain {}
+    while 1 {
+      set driver {}
+      set sinks 0
+      set macro_sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        } elseif {[$iterm isInputSignal]} {
+          incr sinks
+          incr macro_sinks [[[$iterm getInst] getMaster] isBlock]
+        }
+      }
+      set single [expr {$net eq $first ? $sinks == $macro_sinks : $sinks == 1}]
+      if {$driver eq "" || !$single || ![string match delaybuf* [lindex [split [$driver getName] /] end]]} break
+      lappend chain $driver $net
+      set net [[$driver findITerm A] getNet]
+    }
+    if {![llength $chain]} continue
+    foreach iterm [$first getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm disconnect
+        $iterm connect $net
       }
     }
-    set single [expr {$net eq $first ? $sinks == $macro_sinks : $sinks == 1}]
-    if {$driver eq "" || !$single || ![string match delaybuf* [lindex [split [$driver getName] /] end]]} break
-    lappend chain $driver $net
-    set net [[$driver findITerm A] getNet]
-  }
-  if {![llength $chain]} continue
-  foreach iterm [$first getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $net
+    foreach {buffer output} $chain {
+      odb::dbInst_destroy $buffer
+      if {$output ne $first} {
+        odb::dbNet_destroy $output
+      }
+      incr pass
     }
+    odb::dbNet_destroy $first
   }
-  foreach {buffer output} $chain {
-    odb::dbInst_destroy $buffer
-    if {$output ne $first} {
-      odb::dbNet_destroy $output
-    }
-    incr removed
-  }
-  odb::dbNet_destroy $first
+  incr removed $pass
+  if {!$pass} break
 }
 puts "SRAM clock pins: $removed delay buffers removed"
 
