@@ -139,6 +139,11 @@ repair_timing_helper -setup -sequence unbuffer,sizeup,swap,buffer,clone,split
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -violators
 set violators [sta::redirect_string_end]
+foreach line [split $violators \n] {
+  if {[string match *VIOLATED* $line] && ![regexp {^\S+\s.*VIOLATED} $line]} {
+    error "ECO: violator line not read: $line"
+  }
+}
 set step [expr {25 * [$block getDbUnitsPerMicron]}]
 set units [$block getDbUnitsPerMicron]
 set buffered {}

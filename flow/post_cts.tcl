@@ -130,9 +130,15 @@ foreach inst [$block getInsts] {
 # input 440 ps of slew at the typical corner. A buffer at the pin takes that
 # wire, and the repeaters below split it.
 set entry_master [[ord::get_db] findMaster sg13g2_buf_16]
+if {$entry_master eq "NULL"} {
+  error "Clock: no master sg13g2_buf_16"
+}
 set core [$block getCoreArea]
 foreach clock_port {clk_core} {
   set bterm [$block findBTerm $clock_port]
+  if {$bterm eq "NULL"} {
+    error "Clock: no port $clock_port"
+  }
   set net [$bterm getNet]
   set pin_box [$bterm getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -171,6 +177,9 @@ if {$added} {
 # release 1.1). A gate whose output edge is slower than 0.15 ns here drives
 # a buffer beside it, which drives the gate's old load.
 set gate_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+if {$gate_buffer eq "NULL"} {
+  error "Clock: no master sg13g2_buf_8"
+}
 set buffered 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
