@@ -3,7 +3,7 @@ import random
 import sys
 from collections import Counter, deque
 
-THREADS = 6
+THREADS = 8
 READY_THREADS = 6  # active threads that make a cycle count for the issue rate
 LANES = 4
 ACC_BITS = 40
@@ -876,7 +876,7 @@ Schedule model assumptions:
 - Issue rate = issues in cycles with 6 or more threads active / those cycles."""
 
 
-def report(frame_sets, orders):
+def report(frame_sets, orders, threads):
     generator = random.Random(1)
     coef_banks = [[generator.getrandbits(64) for _ in range(BANK_WORDS)] for _ in range(2)]
     state_banks = [[generator.getrandbits(64) for _ in range(BANK_WORDS)] for _ in range(2)]
@@ -886,7 +886,7 @@ def report(frame_sets, orders):
         print(f"{index:2d}  {word:08x}  {disassemble(word)}")
     per_band = program_issues(fir_program())
     print(f"FIR program: {len(fir_program())} words, {per_band} issues a band, "
-          f"{per_band * THREADS} a frame set")
+          f"{per_band * threads} a frame set of {threads} bands")
 
     # Schedule over several band orders
     set_cycles = []
@@ -894,8 +894,8 @@ def report(frame_sets, orders):
     sustained_rates = []
     sustained_sets = []
     for seed in range(1, orders + 1):
-        records = workload_records(frame_sets, seed=seed)
-        _, paced, sustained = workload_figures(records, coef_banks, state_banks)
+        records = workload_records(frame_sets, threads, seed=seed)
+        _, paced, sustained = workload_figures(records, coef_banks, state_banks, threads)
         set_cycles += paced["set_cycles"].values()
         paced_rates.append((paced["issued_ready"], paced["ready_cycles"]))
         sustained_rates.append((sustained["issued_ready"], sustained["ready_cycles"]))
@@ -923,8 +923,9 @@ def main():
     parser = argparse.ArgumentParser(description="Print the schedule model's workload figures.")
     parser.add_argument("--sets", type=int, default=3, help="frame sets a run")
     parser.add_argument("--orders", type=int, default=20, help="shuffled band orders")
+    parser.add_argument("--threads", type=int, default=THREADS, help="thread count")
     arguments = parser.parse_args()
-    report(arguments.sets, arguments.orders)
+    report(arguments.sets, arguments.orders, arguments.threads)
     return 0
 
 

@@ -19,12 +19,25 @@ OUTPUT_BASE = 5120
 RECORD_WORDS = 8
 MAX_RECORDS = (OUTPUT_BASE - INPUT_BASE) // RECORD_WORDS
 MAX_OUTPUTS = (CASE_WORDS - OUTPUT_BASE) // RECORD_WORDS
-THREADS = model.THREADS
-REGION_WORDS = model.bank_region_words(THREADS)
-OP_WORDS = model.op_region_words(THREADS)
-ALL_THREADS = (1 << THREADS) - 1
 BANK_NAMES = {model.BANK_STATE0: "state bank 0", model.BANK_STATE1: "state bank 1",
               model.BANK_FRAME: "frame buffer"}
+
+SATURATE_GROUPS = model.FRAME_WORDS  # one writeback group a frame word
+
+# Sizes that follow the thread count
+def configure(threads):
+    global THREADS, REGION_WORDS, OP_WORDS, ALL_THREADS, SATURATE_SHIFTS
+    THREADS = threads
+    REGION_WORDS = model.bank_region_words(threads)
+    OP_WORDS = model.op_region_words(threads)
+    ALL_THREADS = (1 << threads) - 1
+    # Writeback shifts of the saturate case's groups, spread evenly over 0 to 31 with both ends in
+    groups = SATURATE_GROUPS * threads
+    SATURATE_SHIFTS = [round(index * 31 / (groups - 1)) for index in range(groups)]
+
+
+configure(model.THREADS)
+
 
 README = """\
 Test cases
@@ -45,6 +58,8 @@ frame.
 The cases are written for the model's thread count, {threads} threads, which word 1 of every
 file holds. The testbench reads the thread count from the ID register and rejects a case
 written for another count, so the cases must be generated again whenever THREADS changes.
+The option ``--threads`` writes them for another count, and ``--out`` into another folder,
+which is how six-thread cases are made for the RTL of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +108,7 @@ def write_case(path, case):
 
 
 def run_case(op_list, coef_banks, state_banks, enable, records):
-    machine = model.Machine(op_list, coef_banks, state_banks, enable=enable)
+    machine = model.Machine(op_list, coef_banks, state_banks, enable=enable, threads=THREADS)
     outputs = model.run_functional(machine, records)
     case = {"op_list": op_list, "coef_banks": coef_banks, "state_banks": state_banks,
             "enable": enable, "records": records, "machine": machine, "outputs": outputs}
@@ -136,10 +151,10 @@ def frame_record(generator, band, frame_set=0, beats=model.FRAME_WORDS):
             "data": [sample_word(generator) for _ in range(beats)]}
 
 
-def frame_sets(generator, count, bands=range(THREADS)):
+def frame_sets(generator, count):
     records = []
     for frame_set in range(count):
-        order = list(bands)
+        order = list(range(THREADS))
         generator.shuffle(order)
         records += [frame_record(generator, band, frame_set) for band in order]
     return records
@@ -395,9 +410,15 @@ def conflict_case(generator):
 
 STARVE_ROUNDS = 16
 STARVE_LEAD_FRAMES = 3
-STARVE_HAMMERS = list(range(1, THREADS, 2))
-# State bank 1 words above the odd threads' regions, which the load port writes
-STARVE_LOAD_FIRST = len(STARVE_HAMMERS) * REGION_WORDS
+STARVE_HAMMERS = [1, 3, 5]
+# The fourth odd thread's region of state bank 1, which the load port writes. At six threads
+# that thread does not exist and no thread owns the words.
+STARVE_TARGET = 7
+
+
+def starve_region():
+    first = (STARVE_TARGET >> 1) * REGION_WORDS
+    return range(first, first + REGION_WORDS)
 
 
 def starve_programs(generator):
@@ -418,6 +439,16 @@ def starve_programs(generator):
                 else:
                     program.append(model.ld(pld, 0))
                 continue
+            if thread == STARVE_TARGET:
+                # no state access, so the words that the load port writes stay as loaded
+                program.append(generator.choice([
+                    model.mac(1, 0, generator.randrange(2), generator.randrange(4), generator.randrange(2)),
+                    model.wb(pld, generator.randrange(32), generator.randrange(2)),
+                    model.setp(generator.randrange(256), generator.randrange(16), generator.randrange(64)),
+                    model.ld(pld, 2),
+                    model.st(rs, 3),
+                ]))
+                continue
             pl = generator.randrange(2)
             program.append(generator.choice([
                 model.mac(1, pl, generator.randrange(2), generator.randrange(4), generator.randrange(2)),
@@ -436,7 +467,8 @@ def starve_programs(generator):
 
 
 def starve_case(generator):
-    assert STARVE_LOAD_FIRST < model.BANK_WORDS, "state bank 1 has no words outside the threads' regions"
+    region = starve_region()
+    assert THREADS > max(STARVE_HAMMERS) and region.stop <= model.BANK_WORDS, THREADS
     op_list = starve_programs(generator)
     coef_banks = random_banks(generator)
     state_banks = random_banks(generator)
@@ -446,23 +478,24 @@ def starve_case(generator):
     for _ in range(STARVE_ROUNDS):
         records += [frame_record(generator, band) for band in range(THREADS)]
     case, _ = run_case(op_list, coef_banks, state_banks, ALL_THREADS, records)
-    unowned = slice(STARVE_LOAD_FIRST, model.BANK_WORDS)
-    assert case["machine"].state[1][unowned] == state_banks[1][unowned]
+    loaded = slice(region.start, region.stop)
+    assert case["machine"].state[1][loaded] == state_banks[1][loaded]
     case["notes"] = []
     names = ", ".join(map(str, STARVE_HAMMERS[:-1])) + f" and {STARVE_HAMMERS[-1]}"
+    if STARVE_TARGET < THREADS:
+        owner = (f"the region of thread {STARVE_TARGET}, whose program has no state access and which gets "
+                 f"no frame before the load has ended")
+    else:
+        owner = "which no thread owns"
     case["description"] = (f"programs of {OP_WORDS} single-issue operations, so that every issue reads the op "
                            f"list. Threads {names} store to state bank 1 with a parallel load on nearly every "
-                           f"issue, while the load port writes words {STARVE_LOAD_FIRST} to "
-                           f"{model.BANK_WORDS - 1} of that bank, which no thread owns. The bench sends "
-                           f"{STARVE_LEAD_FRAMES} frames of threads {names} first, then {STARVE_ROUNDS} rounds "
-                           f"of one frame a band")
+                           f"issue, while the load port writes words {region.start} to {region.stop - 1} of "
+                           f"that bank, {owner}. The bench sends {STARVE_LEAD_FRAMES} frames of threads {names} "
+                           f"first, then {STARVE_ROUNDS} rounds of one frame a band")
     return case
 
 
 SATURATE_CLASSES = ["tie_even_pos", "tie_odd_pos", "tie_even_neg", "tie_odd_neg", "sat_pos", "sat_neg"]
-SATURATE_GROUPS = model.FRAME_WORDS  # one writeback group a frame word
-# Writeback shifts of the groups, spread evenly over 0 to 31 with both ends in
-SATURATE_SHIFTS = [round(index * 31 / (SATURATE_GROUPS * THREADS - 1)) for index in range(SATURATE_GROUPS * THREADS)]
 
 
 def candidate_samples(generator):
@@ -597,7 +630,10 @@ def main():
     parser = argparse.ArgumentParser(description="Write the test case images from the reference model.")
     parser.add_argument("--out", type=Path,
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--threads", type=int, default=model.THREADS,
+                        help="thread count of the cases (default: the model's THREADS)")
     arguments = parser.parse_args()
+    configure(arguments.threads)
     arguments.out.mkdir(parents=True, exist_ok=True)
 
     rows = []
