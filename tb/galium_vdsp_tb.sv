@@ -46,6 +46,8 @@ module galium_vdsp_tb;
   localparam int PORT_WAIT_BOUND = 10;   // longest wait of a port that reserves alone
   localparam int HEAD_STALL = 300;       // cycles of s_axis stall that show a frame waiting at the FIFO head
   localparam int STREAM_FRAMES = 240;    // one-beat frames discarded through a clear or a read
+  localparam int STARVE_HAMMER_LAST = 5; // odd threads 1 to 5 keep state bank 1 busy
+  localparam int STARVE_TARGET = 7;      // the fourth odd thread, whose region the load port writes
 
   // PORTS
   logic clk_core;
@@ -1763,9 +1765,10 @@ module galium_vdsp_tb;
     wait_outputs("frame-buffer reads behind the reading threads", 20000);
   endtask
 
-  // Port accesses behind single-issue programs. Every odd thread books both slots of state
-  // bank 1 on nearly every issue while the load port writes the words of that bank above the
-  // odd threads' regions, which no thread owns. Then, in each round, all threads but two fetch
+  // Port accesses behind single-issue programs. Threads 1, 3 and 5 book both slots of state
+  // bank 1 on nearly every issue while the load port writes the region of thread 7 in that
+  // bank, which has no frame before the load has ended (no thread at all at six threads).
+  // Then, in each round, all threads but two fetch
   // from the op list on every issue while the frames of the other two bands complete back to
   // back, so the second wake-up meets a pending wake fetch. The host's op-list read is swept
   // against the first wake-up so that both requests wait for a slot together.
@@ -1798,14 +1801,16 @@ module galium_vdsp_tb;
       if (cfg_transfer_cycles > idle_worst) idle_worst = cfg_transfer_cycles;
     end
 
-    // load port behind the odd threads
-    first = bank_region * (threads / 2);
-    count = 256 - first;
-    if (count <= 0) fail("state bank 1 has no words outside the odd threads' regions for the load");
+    // load port behind threads 1, 3 and 5
+    first = bank_region * (STARVE_TARGET / 2);
+    count = bank_region;
+    if (threads <= STARVE_HAMMER_LAST || first + count > 256)
+      fail($sformatf("the starve case needs threads 1 to %0d and a region for thread %0d", STARVE_HAMMER_LAST,
+                     STARVE_TARGET));
     for (int word = 0; word < 256; word++) load_words[word] = {$urandom, $urandom};
     frames = outputs_received;
     for (int frame = 0; frame < lead; frame++)
-      for (int band = 1; band < threads; band += 2) begin
+      for (int band = 1; band <= STARVE_HAMMER_LAST; band += 2) begin
         queue_record(band_records[band].pop_front());
         frames++;
       end
@@ -1816,8 +1821,8 @@ module galium_vdsp_tb;
     for (int beat = 1; beat < 2 * count; beat++)
       if (ld_accept_cycle[beat] - ld_accept_cycle[beat - 1] > longest_gap)
         longest_gap = ld_accept_cycle[beat] - ld_accept_cycle[beat - 1];
-    $display("load of %0d words into state bank 1 behind the pipeline: %0d cycles, longest gap between beats %0d",
-             count, ld_accept_cycle[2 * count - 1] - ld_accept_cycle[0], longest_gap);
+    $display("load of %0d words into state bank 1 from word %0d behind the pipeline: %0d cycles, longest gap between beats %0d",
+             count, first, ld_accept_cycle[2 * count - 1] - ld_accept_cycle[0], longest_gap);
     if (longest_gap > PORT_WAIT_BOUND + 1)
       fail($sformatf("load port took no beat for %0d cycles behind the pipeline, limit %0d", longest_gap,
                      PORT_WAIT_BOUND + 1));
