@@ -55,6 +55,9 @@
       "tb/galium_vdsp_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "GALIUM_DUT": "galium_vdsp8"
+    },
     "data": [
       "tests/cases"
     ],

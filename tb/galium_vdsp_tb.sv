@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// Design under test, galium_vdsp for releases 1.0 to 1.2
+`ifndef GALIUM_DUT
+`define GALIUM_DUT galium_vdsp8
+`endif
+
 module galium_vdsp_tb;
   import galium_pkg::*;
 
@@ -79,7 +84,7 @@ module galium_vdsp_tb;
   logic [8:0] scan_in;
   wire [8:0] scan_out;
 
-  galium_vdsp dut (
+  `GALIUM_DUT dut (
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
     .clk_cfg(clk_cfg),
