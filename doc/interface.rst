@@ -450,6 +450,20 @@ free slot or for the frame buffer it leaves one cycle after the last of them at
 the earliest, and that wait has no bound of its own (a band stalled by
 ``m_axis`` holds its next first beat at the head).
 
+A first beat that waits for a free slot of its band holds every beat behind
+it, so a clearing write of ``CONTROL`` in that time clears none of the
+discarded frames already taken behind it, however long ago they were taken.
+They are counted when they leave, after the band's thread has ended a frame.
+When every first beat ahead finds a free slot, the wait is bounded by the
+frame buffer's arbitration (see Where requests meet). Each beat of a valid
+frame waits at most twelve cycles for its write slot (ten, and one for each
+of the two other frame-buffer ports that reserve in the same cycle), and a
+first beat waits up to three cycles more, until the previous frame's last
+word has been written. A discarded TLAST beat has at most four valid beats
+ahead of it, three in the FIFO and one waiting for its slot, so it is
+counted at most 3 + 4 x (12 + 3) = 63 ``clk_core`` edges (460 ns, under
+twelve ``clk_cfg`` cycles) after it was taken.
+
 ``THREAD_ENABLE``, ``FRAME_DONE``,
 ``IRQ_ENABLE`` and ``THREAD_ACTIVE`` have one bit a thread, bits 5:0
 (``THREADS`` bits). Their bits 31:6 read 0, and writes to them are ignored.

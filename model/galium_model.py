@@ -261,6 +261,20 @@ def program_issues(words):
 
 # FUNCTIONAL MODEL
 
+# Vector registers that an issue reads at RD (the MAC window, the store source) and the one that
+# it writes at WB
+def register_use(state, fields):
+    opcode = fields["opcode"]
+    if opcode == OP_MAC:
+        first = state.wp >> 2
+        return frozenset({first, (first + 1) % 4}), None
+    if opcode == OP_ST:
+        return frozenset({fields["rs"]}), None
+    if opcode == OP_WB:
+        return frozenset(), fields["rd"]
+    return frozenset(), None
+
+
 class ThreadState:
     def __init__(self):
         self.v = [None] * 4  # register file contents are not assumed after reset
@@ -326,10 +340,11 @@ class Machine:
             word = self.op_list[thread * self.op_words + pc]
             fields = decode(word)
             for repeat in range(fields["count"]):
+                register_reads, register_write = register_use(state, fields)
                 reads, writes = self.execute(thread, state, fields, slot, half)
                 last = repeat == fields["count"] - 1
                 is_eof = fields["opcode"] == OP_EOF
-                trace.append((reads, writes, last and not is_eof, is_eof))
+                trace.append((reads, writes, last and not is_eof, is_eof, register_reads, register_write))
             if len(trace) > MAX_FRAME_ISSUES:
                 raise RuntimeError(f"thread {thread}: no EOF within {MAX_FRAME_ISSUES} issues")
             if fields["opcode"] == OP_EOF:
@@ -485,6 +500,7 @@ class Schedule:
         # Threads
         self.active = [False] * threads
         self.last_issue = [-100] * threads
+        self.last_write = [None] * threads
         self.op_valid_from = [None] * threads
         self.trace = [None] * threads
         self.position = [0] * threads
@@ -531,6 +547,7 @@ class Schedule:
         self.ready_cycles = 0
         self.issued_ready = 0
         self.conflict_cycles = 0
+        self.write_throughs = 0
         self.conflicts = Counter()
         self.conflict_kinds = Counter()
         self.active_profile = Counter()
@@ -639,7 +656,11 @@ class Schedule:
             return 0
 
         thread = chosen
-        reads, writes, fetch, is_eof = self.trace[thread][self.position[thread]]
+        reads, writes, fetch, is_eof, register_reads, register_write = self.trace[thread][self.position[thread]]
+        # A register written at WB is read in the same cycle only by the next issue five cycles on
+        if cycle == self.last_issue[thread] + 5 and self.last_write[thread] in register_reads:
+            self.write_throughs += 1
+        self.last_write[thread] = register_write
         for bank in reads:
             self.booked[bank][cycle + 1] = "read"
         for bank in writes:
@@ -784,6 +805,7 @@ class Schedule:
             "issue_rate": self.issued_ready / self.ready_cycles if self.ready_cycles else None,
             "set_cycles": set_cycles,
             "conflict_cycles": self.conflict_cycles,
+            "write_throughs": self.write_throughs,
             "conflicts": dict(self.conflicts),
             "conflict_kinds": dict(self.conflict_kinds),
             "wakes": len(self.wake_cycles),

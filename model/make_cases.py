@@ -17,6 +17,7 @@ FINAL_STATE_BASE = (1296, 1552)
 INPUT_BASE = 2048
 OUTPUT_BASE = 5120
 RECORD_WORDS = 8
+COUNTERS_BASE = 9
 MAX_RECORDS = (OUTPUT_BASE - INPUT_BASE) // RECORD_WORDS
 MAX_OUTPUTS = (CASE_WORDS - OUTPUT_BASE) // RECORD_WORDS
 BANK_NAMES = {model.BANK_STATE0: "state bank 0", model.BANK_STATE1: "state bank 1",
@@ -50,10 +51,33 @@ repository root with::
     python3 model/make_cases.py
 
 The generator uses fixed seeds, so the same model gives the same files. Each file is a
-``$readmemh`` image of 8192 words of 64 bits, laid out as the specification's section on
-test case files describes: the op list, the initial coefficient and state banks, the input
-frame records, the expected output frames and the expected state banks after the last
-frame.
+``$readmemh`` image of 8192 words of 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to 8
+     - Magic number, thread count, ``THREAD_ENABLE``, input records, output records, the
+       model's frame-set cycles, issues, frame sets, and the first record that the bench
+       sends alone (0 for none)
+   * - 9 to 14
+     - The model's values of ``PERF_READY_CYCLES``, ``PERF_ISSUED``, ``EVENT_BANK_CONFLICT``,
+       ``EVENT_WRITE_THROUGH``, ``EVENT_WAKE`` and ``EVENT_FRAME_DISCARDED``, where the
+       case's description names them
+   * - 16 to 271
+     - Op list
+   * - 272 to 783
+     - Coefficient banks 0 and 1
+   * - 784 to 1295
+     - State banks 0 and 1 before the first frame
+   * - 1296 to 1807
+     - State banks 0 and 1 after the last frame
+   * - 2048 to 5119
+     - Input records of eight words: band and beat count (bits 11:8), then up to six beats
+   * - 5120 to 8191
+     - Expected output frames of eight words: band, then four words
 
 The cases are written for the model's thread count, {threads} threads, which word 1 of every
 file holds. The testbench reads the thread count from the ID register and rejects a case
@@ -87,6 +111,9 @@ def write_case(path, case):
     image[5] = case.get("figure", 0)
     image[6] = machine.issues
     image[7] = case.get("frame_sets", 0)
+    image[8] = case.get("lone_first", 0)
+    for index, count in enumerate(case.get("counters", [])):
+        image[COUNTERS_BASE + index] = count
     for index, word in enumerate(case["op_list"]):
         image[OP_LIST_BASE + index] = word & 0xFFFFFFFF
     for bank in range(2):
@@ -113,6 +140,27 @@ def run_case(op_list, coef_banks, state_banks, enable, records):
     case = {"op_list": op_list, "coef_banks": coef_banks, "state_banks": state_banks,
             "enable": enable, "records": records, "machine": machine, "outputs": outputs}
     return case, model.Schedule(THREADS, enable, machine.traces)
+
+
+# The model's values of PERF_READY_CYCLES, PERF_ISSUED, EVENT_BANK_CONFLICT, EVENT_WRITE_THROUGH,
+# EVENT_WAKE and EVENT_FRAME_DISCARDED over a schedule's records
+def counter_values(result, records, enable):
+    frames = [(record["band"], record["beats"], bool(enable >> record["band"] & 1)) for record in records]
+    return [result["ready_cycles"], result["issued_ready"], result["conflict_cycles"],
+            result["write_throughs"], result["wakes"], model.discarded_frames(frames, THREADS)]
+
+
+# One frame a band at the end of a case, each sent alone once the one before has left, so that
+# every issue of a thread follows its previous one by exactly five cycles
+def add_lone_frames(generator, case_builder, op_list, coef_banks, state_banks, records):
+    lone = [frame_record(generator, band, frame_set) for frame_set, band in enumerate(range(THREADS))]
+    case, _ = case_builder(op_list, coef_banks, state_banks, ALL_THREADS, records + lone)
+    traces = [[frames[-1]] for frames in case["machine"].traces]
+    result = model.Schedule(THREADS, ALL_THREADS, traces).run(lone, paced=True)
+    assert result["conflict_cycles"] == 0 and result["ready_cycles"] == 0, result
+    case["lone_first"] = len(records)
+    case["counters"] = counter_values(result, lone, ALL_THREADS)
+    return case
 
 
 # DATA
@@ -194,8 +242,10 @@ def workload_case(generator):
     sustained = schedule.run(records, paced=False)
     case["figure"] = max(paced["set_cycles"].values())
     case["frame_sets"] = 3
+    case["counters"] = counter_values(paced, records, ALL_THREADS)
     case["notes"] = [
         f"{saturated} of {total} output samples saturate",
+        f"counters of the paced sets {case['counters']}",
         f"paced frame-set cycles {[paced['set_cycles'][key] for key in sorted(paced['set_cycles'])]}",
         f"sustained frame-set cycles {[sustained['set_cycles'][key] for key in sorted(sustained['set_cycles'])]}",
         f"issue rate paced {paced['issued_ready']}/{paced['ready_cycles']}, "
@@ -203,7 +253,8 @@ def workload_case(generator):
     ]
     case["description"] = (f"FIR program of 20 words on every thread, 32 random taps a band, 3 frame "
                            f"sets of {THREADS} bands in shuffled order ({case['machine'].issues} issues), "
-                           f"model figures in words 5 to 7")
+                           f"model figures in words 5 to 7 and the counter values of the paced "
+                           f"sets in words 9 to 14")
     return case
 
 
@@ -302,12 +353,14 @@ def random_case(generator, label):
     coef_banks = random_banks(generator)
     state_banks = random_banks(generator)
     records = interleaved(generator, [generator.randint(4, 6) for _ in range(THREADS)])
-    case, schedule = run_case(op_list, coef_banks, state_banks, ALL_THREADS, records)
+    _, schedule = run_case(op_list, coef_banks, state_banks, ALL_THREADS, records)
     kinds = schedule.run(records)["conflict_kinds"]
-    case["notes"] = [blocked_note(kinds)]
+    case = add_lone_frames(generator, run_case, op_list, coef_banks, state_banks, records)
+    case["notes"] = [blocked_note(kinds), f"counters over the lone frames {case['counters']}"]
     case["description"] = (f"random programs ({label}) using every opcode and every value of each "
                            "field up to 5 bits wide, random unused bits, random banks, 4 to 6 "
-                           "frames a band")
+                           "frames a band, then one frame a band sent alone, with the model's "
+                           "counter values for those in words 9 to 14")
     return case
 
 

@@ -213,5 +213,35 @@ class DiscardCountTest(unittest.TestCase):
         self.assertEqual(model.discarded_frames([(8, 4, True)], threads=8), 1)
 
 
+class WriteThroughTest(unittest.TestCase):
+    def lone_count(self, program):
+        # the frame's four output words, stored after the pair under test
+        program = program[:-1] + [model.st(register, 0) for register in range(4)] + program[-1:]
+        op_list = [0] * model.OP_LIST_WORDS
+        op_list[:len(program)] = program
+        banks = [[0] * model.BANK_WORDS for _ in range(2)]
+        machine = model.Machine(op_list, banks, banks, threads=model.THREADS)
+        record = {"band": 0, "beats": 4, "data": [0] * 4, "set": 0}
+        machine.offer_frame(0, record["data"])
+        schedule = model.Schedule(model.THREADS, machine.enable, machine.traces)
+        return schedule.run([record], paced=True)["write_throughs"]
+
+    def test_store_after_writeback(self):
+        # LD v0 to v3, WB to v1, then a store of v1 five cycles later reads the row being written
+        loads = [model.ld(register, 1) for register in range(4)]
+        self.assertEqual(self.lone_count(loads + [model.wb(1, 0), model.st(1, 3), model.eof()]), 1)
+        self.assertEqual(self.lone_count(loads + [model.wb(1, 0), model.st(2, 3), model.eof()]), 0)
+
+    def test_window_after_writeback(self):
+        # The MAC window reads v[WP[3:2]] and the register after it
+        loads = [model.ld(register, 1) for register in range(4)]
+        program = loads + [model.setp(wp=8), model.wb(3, 0), model.mac(2), model.eof()]
+        self.assertEqual(self.lone_count(program), 1)
+        program = loads + [model.setp(wp=12), model.wb(0, 0), model.mac(1), model.eof()]
+        self.assertEqual(self.lone_count(program), 1)
+        program = loads + [model.setp(wp=4), model.wb(3, 0), model.mac(1), model.eof()]
+        self.assertEqual(self.lone_count(program), 0)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -31,6 +31,8 @@ module galium_vdsp_tb;
   // CASE FILE LAYOUT
   localparam int CASE_WORDS = 8192;
   localparam logic [63:0] CASE_MAGIC = 64'h4741_4C49_554D_0001;
+  localparam int CASE_COUNTERS = 9;
+  localparam int COUNTERS = 6;
   localparam int CASE_OPS = 16;
   localparam int CASE_BANKS = 272;
   localparam int CASE_FINAL_STATE = 1296;
@@ -51,6 +53,10 @@ module galium_vdsp_tb;
   localparam int PORT_WAIT_BOUND = 10;   // longest wait of a port that reserves alone
   localparam int HEAD_STALL = 300;       // cycles of s_axis stall that show a frame waiting at the FIFO head
   localparam int STREAM_FRAMES = 240;    // one-beat frames discarded through a clear or a read
+  localparam int HEAD_LEAVE_BOUND = 63;  // edges from a discarded TLAST's acceptance to its count, no slot wait
+  // The schedule model times the stream input and the wake-ups more simply than the RTL does,
+  // so its counts of the workload's sets differ by up to 28 (PERF_READY_CYCLES at six threads).
+  localparam int MODEL_SLACK = 40;
   localparam int STARVE_HAMMER_LAST = 5; // odd threads 1 to 5 keep state bank 1 busy
   localparam int STARVE_TARGET = 7;      // the fourth odd thread, whose region the load port writes
 
@@ -433,6 +439,7 @@ module galium_vdsp_tb;
   logic [63:0] load_words [0:255];
   int ld_beats_due;
   int ld_gap_permille;
+  int ld_tail_cycles;                    // ld_valid held high with junk after a load's last beat
   int unsigned ld_accept_cycle [0:511];
   int ld_beats_taken;
 
@@ -469,6 +476,17 @@ module galium_vdsp_tb;
       ld_accept_cycle[beat] = cycle;
       ld_beats_taken++;
     end
+
+    // A source that keeps ld_valid high: ld_ready must fall at the edge that took the last beat
+    for (int tail = 0; tail < ld_tail_cycles; tail++) begin
+      if (tail > 0) @(posedge clk_core);
+      #(drive_ns);
+      ld_data = $urandom;
+      if (ld_ready) fail($sformatf("ld_ready high %0d cycles after the last of %0d beats, with ld_valid held high",
+                                   tail + 1, 2 * count));
+    end
+    if (ld_beats_taken != 2 * count)
+      fail($sformatf("load port took %0d beats for a load of %0d words", ld_beats_taken, count));
     #(drive_ns);
     ld_valid = 1'b0;
     ld_data = $urandom;
@@ -516,6 +534,7 @@ module galium_vdsp_tb;
   int unsigned source_beats;
   int unsigned record_tlast_cycle [0:MAX_RECORDS-1];
   int accepted_frames [16];              // producing frames whose TLAST was taken
+  int unsigned discard_tlast_cycle [$];  // TLAST of each frame that the block discards
 
   initial begin : source
     s_axis_tvalid = 1'b0;
@@ -562,6 +581,7 @@ module galium_vdsp_tb;
       source_beats++;
     end
     if (frame.record != 16'hFFFF) record_tlast_cycle[frame.record] = cycle;
+    if (!frame.produces) discard_tlast_cycle.push_back(cycle);
     if (frame.produces) begin
       accepted_frames[frame.band]++;
       window_from[frame.band] = cycle + WAKE_BOUND;
@@ -760,6 +780,8 @@ module galium_vdsp_tb;
   int case_records;
   int case_outputs;
   int case_sets;
+  int case_lone_first;                   // records from here are sent one at a time
+  logic [31:0] case_counters [COUNTERS]; // the model's counter values, where the case gives them
 
   task automatic case_open(input string name);
     string directory;
@@ -781,6 +803,8 @@ module galium_vdsp_tb;
     case_records = int'(image[3]);
     case_outputs = int'(image[4]);
     case_sets = int'(image[7]);
+    case_lone_first = int'(image[8]);
+    for (int index = 0; index < COUNTERS; index++) case_counters[index] = image[CASE_COUNTERS + index][31:0];
     if (case_records > MAX_RECORDS || case_outputs > MAX_OUTPUTS)
       fail($sformatf("case %s: %0d records and %0d outputs do not fit", name, case_records, case_outputs));
     for (int band = 0; band < 16; band++) begin
@@ -966,6 +990,36 @@ module galium_vdsp_tb;
     if (count !== expected) fail($sformatf("%s: EVENT_FRAME_DISCARDED reads %0d, expected %0d", what, count, expected));
   endtask
 
+  // Event and performance counters in the order of the case file
+  localparam logic [15:0] COUNTER_ADDRESS [COUNTERS] = '{REG_PERF_READY_CYCLES, REG_PERF_ISSUED,
+      REG_EVENT_BANK_CONFLICT, REG_EVENT_WRITE_THROUGH, REG_EVENT_WAKE, REG_EVENT_FRAME_DISCARDED};
+
+  function automatic string counter_name(input int index);
+    case (index)
+      0: return "PERF_READY_CYCLES";
+      1: return "PERF_ISSUED";
+      2: return "EVENT_BANK_CONFLICT";
+      3: return "EVENT_WRITE_THROUGH";
+      4: return "EVENT_WAKE";
+      default: return "EVENT_FRAME_DISCARDED";
+    endcase
+  endfunction
+
+  // Each counter against the model's value, the first four within slack counts
+  task automatic expect_counters(input logic [31:0] expected [COUNTERS], input int slack, input string what);
+    logic [31:0] count;
+    string text = "";
+    for (int index = 0; index < COUNTERS; index++) begin
+      int allowed = index < 4 ? slack : 0;
+      reg_read(COUNTER_ADDRESS[index], count);
+      text = {text, $sformatf(" %s %0d (model %0d)", counter_name(index), count, expected[index])};
+      if (longint'(count) > longint'(expected[index]) + allowed || longint'(count) < longint'(expected[index]) - allowed)
+        fail($sformatf("%s: %s reads %0d, the model gives %0d%s", what, counter_name(index), count, expected[index],
+                       allowed == 0 ? "" : $sformatf(" within %0d", allowed)));
+    end
+    $display("%s:%s", what, text);
+  endtask
+
   function automatic int case_discards();
     int count = 0;
     for (int record = 0; record < case_records; record++)
@@ -1051,15 +1105,36 @@ module galium_vdsp_tb;
     if (issued > ready_cycles) fail("PERF_ISSUED exceeds PERF_READY_CYCLES");
     if (permille < 800) fail($sformatf("issue rate %0d permille under 800", permille));
     if (worst_set_cycles > 1400) fail($sformatf("frame set took %0d cycles, over 1400", worst_set_cycles));
+    expect_counters(case_counters, MODEL_SLACK, "counters of the paced sets");
     check_state_banks();
   endtask
 
   task automatic run_case(input string name);
+    int lone_first;
+    int outputs;
     case_open(name);
     case_setup();
     case_expect();
-    for (int record = 0; record < case_records; record++) queue_record(record);
-    wait_outputs(name, 60000);
+    lone_first = case_lone_first == 0 ? case_records : case_lone_first;
+    outputs = outputs_received;
+    for (int record = 0; record < lone_first; record++) begin
+      queue_record(record);
+      if (record_produces(record)) outputs++;
+    end
+    wait_received(outputs, name, 60000);
+
+    // A thread alone issues every five cycles, so the model gives every count exactly
+    if (lone_first < case_records) begin
+      wait_source_idle();
+      reg_write(REG_CONTROL, 32'h1);
+      for (int record = lone_first; record < case_records; record++) begin
+        queue_record(record);
+        if (record_produces(record)) outputs++;
+        wait_received(outputs, $sformatf("%s, frame %0d sent alone", name, record), 20000);
+      end
+      expect_counters(case_counters, 0, $sformatf("%s, %0d frames sent alone", name, case_records - lone_first));
+    end
+    wait_outputs(name, 1000);
     check_state_banks();
   endtask
 
@@ -1211,20 +1286,28 @@ module galium_vdsp_tb;
     discarded += 1 + 8;
     expect_discarded(discarded, $sformatf("short frame of band %0d after it waited", band));
 
-    discard_clear();
+    discard_clear(band);
   endtask
 
   // Clearing writes of CONTROL with the stream idle and while a frame is discarded in every cycle. The
   // bench cannot see the clearing edge, only that it lies between the request and the acknowledge. A
   // frame whose TLAST is taken after the acknowledge is counted after the clear. One taken before the
   // request has left the FIFO head before the clear, because the request waits a clk_cfg cycle in the
-  // pin register and discarded beats leave the head at the rate they are taken.
-  task automatic discard_clear();
+  // pin register and discarded beats leave the head at the rate they are taken. Band runs the reverse
+  // program with its slots empty.
+  task automatic discard_clear(input int band);
     int unsigned first;
     int unsigned last;
     int unsigned at_request;
     int unsigned at_acknowledge;
+    int unsigned request_cycle;
+    int unsigned acknowledge_cycle;
+    int unsigned tlast_before;
+    int behind;
+    int low;
+    int high;
     logic [31:0] count;
+    logic [255:0] frame;
     reg_write(REG_CONTROL, 32'h1);
     expect_discarded(0, "clearing write with the stream idle");
     reg_expect(REG_EVENT_WAKE, 0, "EVENT_WAKE after the same clearing write");
@@ -1251,6 +1334,73 @@ module galium_vdsp_tb;
     if (count < last - at_acknowledge || count > last - at_request)
       fail($sformatf("EVENT_FRAME_DISCARDED reads %0d after a clear, expected %0d to %0d", count,
                      last - at_acknowledge, last - at_request));
+
+    // A short frame's first beat waits for a slot of its band, whose thread cannot run while both
+    // output halves wait on m_axis. Nothing behind it leaves the FIFO head, so a clear takes none of
+    // the discarded frames already taken behind it.
+    sink_mode = 2;
+    for (int index = 0; index < 4; index++) begin
+      frame = random_frame();
+      expect_frame(band, reversed(frame), reversed(frame));
+      queue_frame(band, 4, {128'h0, frame}, 1'b1, 16'hFFFF);
+    end
+    wait_source_idle();
+    tlast_before = tlast_taken;
+    queue_frame(band, 1, {$urandom, $urandom, $urandom, $urandom, random_frame()}, 1'b0, 16'hFFFF);
+    queue_threadless(8, 1);
+    wait_head_stall($sformatf("short frame of band %0d behind its full slots", band));
+    behind = int'(tlast_taken - tlast_before) - 1;
+    $display("clearing write with %0d discarded frames taken behind a short frame of band %0d waiting for a slot",
+             behind, band);
+    if (behind < 1) fail("no discarded frame was taken behind the waiting first beat");
+    reg_write(REG_CONTROL, 32'h1);
+    expect_discarded(0, $sformatf("clearing write with %0d discarded frames taken behind a first beat that waits for a slot",
+                                  behind));
+    sink_mode = 0;
+    wait_outputs("frames of a band ahead of a waiting short frame", 8000);
+    expect_discarded(1 + 8, "frames behind the waiting first beat, counted after the clear");
+
+    // A clear through discarded frames with valid frames of every band among them. Each band gets a
+    // frame about every 200 cycles, so its first beat finds a free slot and the bound on the head
+    // applies to the discarded frames behind it.
+    reverse_program();
+    for (int thread = 0; thread < threads; thread++) write_program(thread);
+    reg_write(REG_THREAD_ENABLE, 32'((64'(1) << threads) - 1));
+    discard_tlast_cycle.delete();
+    for (int index = 0; index < STREAM_FRAMES; index++) begin
+      if (index % 24 == 12) begin
+        frame = random_frame();
+        expect_frame(index / 24 % threads, reversed(frame), reversed(frame));
+        queue_frame(index / 24 % threads, 4, {128'h0, frame}, 1'b1, 16'hFFFF);
+      end
+      else begin
+        queue_threadless(1, 1);
+      end
+    end
+    while (discard_tlast_cycle.size() < STREAM_FRAMES / 2) @(posedge clk_core);
+    fork
+      reg_write(REG_CONTROL, 32'h1);
+      begin
+        @(posedge cfg_req);
+        request_cycle = cycle;
+        @(posedge cfg_ack);
+        acknowledge_cycle = cycle;
+      end
+    join
+    wait_outputs("valid frames among discarded ones", 8000);
+    low = 0;
+    high = 0;
+    foreach (discard_tlast_cycle[index]) begin
+      if (discard_tlast_cycle[index] > acknowledge_cycle) low++;
+      if (discard_tlast_cycle[index] + HEAD_LEAVE_BOUND >= request_cycle) high++;
+    end
+    reg_read(REG_EVENT_FRAME_DISCARDED, count);
+    $display("clear through discarded and valid frames: EVENT_FRAME_DISCARDED %0d, expected %0d to %0d", count, low, high);
+    if (low < 10 || discard_tlast_cycle.size() - high < 10)
+      fail("discarded frames did not run through the clearing write");
+    if (count < low || count > high)
+      fail($sformatf("EVENT_FRAME_DISCARDED reads %0d after a clear among valid frames, expected %0d to %0d", count,
+                     low, high));
   endtask
 
   // Load port under thread activity, then a core reset in the cycle of a load-port write
@@ -1270,13 +1420,25 @@ module galium_vdsp_tb;
     sink_ready_permille = 800;
     ld_gap_permille = 300;
     for (int record = 0; record < case_records; record++) queue_record(record);
-    // identical coefficients reloaded while every thread reads them
+    // identical coefficients reloaded while every thread reads them, ld_valid held after each load
     repeat (200) @(posedge clk_core);
+    ld_tail_cycles = 12;
     for (int bank = 0; bank < 2; bank++) begin
       for (int word = 0; word < 256; word++) load_words[word] = case_bank_word(bank, word);
       load_bank(bank, 0, 256);
     end
     wait_outputs("load", 60000);
+
+    // short loads into an idle bank, the source holding ld_valid high after the last beat
+    for (int round = 0; round < 6; round++) begin
+      int bank = round % 2;
+      count = 1 + round / 2;
+      first = $urandom_range(256 - count);
+      ld_gap_permille = round < 2 ? 0 : 500;
+      for (int word = 0; word < 256; word++) load_words[word] = case_bank_word(bank, word);
+      load_bank(bank, first, count);
+    end
+    ld_tail_cycles = 0;
 
     // new words for one region of state bank 1, cut by a core reset
     first = bank_region * $urandom_range(256 / bank_region - 1);
@@ -1432,7 +1594,9 @@ module galium_vdsp_tb;
     reg_write(REG_LOAD_CONTROL, {8'h00, 8'd9, 8'd10, 8'h03});
     reg_expect(REG_LOAD_STATUS, {15'h0, 9'd5, 7'h0, 1'b1}, "LOAD_STATUS after a write during the load");
     ld_gap_permille = 500;
+    ld_tail_cycles = 20;
     ld_send(200, 5);
+    ld_tail_cycles = 0;
     ld_wait_idle();
     for (int word = 200; word < 205; word++) begin
       read_bank_word(2, word, word_data);
@@ -2214,6 +2378,7 @@ module galium_vdsp_tb;
     for (int index = 0; index < 256; index++) op_known[index] = 1'b0;
     ld_beats_due = 0;
     ld_gap_permille = 0;
+    ld_tail_cycles = 0;
     ld_beats_taken = 0;
     source_busy = 1'b0;
     source_abort_on_reset = 1'b1;
