@@ -1360,23 +1360,19 @@ module galium_vdsp_tb;
     wait_outputs("frames of a band ahead of a waiting short frame", 8000);
     expect_discarded(1 + 8, "frames behind the waiting first beat, counted after the clear");
 
-    // A clear through discarded frames with valid frames of every band among them. Each band gets a
-    // frame about every 200 cycles, so its first beat finds a free slot and the bound on the head
-    // applies to the discarded frames behind it.
+    // Discarded frames with valid frames of every band among them, counted in full and then through
+    // a clear. Each band gets a frame about every 200 cycles, so its first beat finds a free slot and
+    // the bound on the head applies to the discarded frames behind it.
     reverse_program();
     for (int thread = 0; thread < threads; thread++) write_program(thread);
     reg_write(REG_THREAD_ENABLE, 32'((64'(1) << threads) - 1));
+    reg_write(REG_CONTROL, 32'h1);
     discard_tlast_cycle.delete();
-    for (int index = 0; index < STREAM_FRAMES; index++) begin
-      if (index % 24 == 12) begin
-        frame = random_frame();
-        expect_frame(index / 24 % threads, reversed(frame), reversed(frame));
-        queue_frame(index / 24 % threads, 4, {128'h0, frame}, 1'b1, 16'hFFFF);
-      end
-      else begin
-        queue_threadless(1, 1);
-      end
-    end
+    queue_mixed_stream();
+    wait_outputs("valid frames among discarded ones", 8000);
+    expect_discarded(discard_tlast_cycle.size(), "discarded frames among valid ones");
+    discard_tlast_cycle.delete();
+    queue_mixed_stream();
     while (discard_tlast_cycle.size() < STREAM_FRAMES / 2) @(posedge clk_core);
     fork
       reg_write(REG_CONTROL, 32'h1);
@@ -1401,6 +1397,21 @@ module galium_vdsp_tb;
     if (count < low || count > high)
       fail($sformatf("EVENT_FRAME_DISCARDED reads %0d after a clear among valid frames, expected %0d to %0d", count,
                      low, high));
+  endtask
+
+  // One-beat frames of bands without a thread, and every 24th a valid frame of the next band
+  task automatic queue_mixed_stream();
+    logic [255:0] frame;
+    for (int index = 0; index < STREAM_FRAMES; index++) begin
+      if (index % 24 == 12) begin
+        frame = random_frame();
+        expect_frame(index / 24 % threads, reversed(frame), reversed(frame));
+        queue_frame(index / 24 % threads, 4, {128'h0, frame}, 1'b1, 16'hFFFF);
+      end
+      else begin
+        queue_threadless(1, 1);
+      end
+    end
   endtask
 
   // Load port under thread activity, then a core reset in the cycle of a load-port write
