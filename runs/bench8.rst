@@ -217,7 +217,52 @@ Each new check was seen to fail once on a scratch RTL with a fault:
 Mutants and coverage
 --------------------
 
-The sign-off run of the mutant and coverage checks on this bench follows.
+We ran ``signoff run signoff/galium_vdsp8.toml --only
+lock,design,bench,coverage,mutants -j 4`` on commit 666499a, pinned to four
+cores. It took 1,433 s (23.9 minutes) and failed nothing: ``lock`` was not
+applicable (no lock folder on this machine), ``design``, ``bench``,
+``coverage`` and ``mutants`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Bench runs, simulation time of all twelve
+     - 12.3 s (limit 40 s)
+   * - Issue rate, frame-set cycles
+     - 999 permille, 1,175 cycles
+   * - Lines, branches
+     - 1,044 of 1,044, 379 of 379 (100%)
+   * - Mutants, all modules
+     - 29 of 30 caught, 1 more proved equivalent
+   * - Mutants, control logic
+     - 18 of 20 caught, 1 more proved equivalent, 1 set aside
+
+The draw took release 1.2's write-through mutant again (number 91), and the
+``workload`` run's counter check caught it. Three survived::
+
+    1 (all)      rtl/core_regs.sv:125: 'state == IDLE' stuck at 1, in the logic of u_core_regs.u_request_gate.enable
+    109 (control) rtl/core_regs.sv:538: u_core_regs.bank_granted stuck at 0 in '!bank_granted', in the logic of u_core_regs.state1_req
+    111 (control) rtl/port_arbiter.sv:86: u_coef_bank1.u_ports.starving[1] stuck at 1 as the condition of
+                  'end else if (!starving[port]) begin', in the logic of u_coef_bank1.u_ports.starving
+
+The first two are the ones argued above. Mutant 111 is new in this draw.
+Port 1 of coefficient bank 1 is the register port, and with the mutant it
+never reserves the bank. Only the odd threads read coefficient bank 1, each
+at most once in five cycles, and nothing in the pipeline writes it, so at
+least one of any five slots is free. A port alone is served within four
+cycles, and with the load port competing the round robin serves the
+register port at the second free slot at the latest, within ten cycles. That
+is inside the specification's bound without a reservation, so no wait that
+the bench can measure changes. What does change is the cycle in which a
+register read of that bank is granted, by a few cycles, and the cycles that
+``EVENT_BANK_CONFLICT`` counts while the reservation holds SEL off. The
+register request enters ``clk_core`` through a two-flop synchronizer from an
+asynchronous clock, so the cycle in which it meets the pipeline is not
+fixed, and no exact value of ``EVENT_BANK_CONFLICT`` can be expected under
+register-port traffic, by the model or otherwise. We found no test that
+fails on it, and it stays a survivor.
 
 Not checked
 -----------
@@ -230,6 +275,11 @@ Not checked
   and a counter mutant that moves one of them by less is seen only by the
   bench's own bounds on ``PERF_READY_CYCLES`` and by the exact checks over
   the lone frames.
+* Mutant 111 survives, as argued above. A statistical check (many register
+  reads of coefficient bank 1 against a loaded bank, expecting some
+  ``EVENT_BANK_CONFLICT``) was not tried, because the load port also
+  reserves in the same traffic and the two cannot be told apart by the
+  count.
 * The head bound of 63 edges is derived from the RTL's arbitration, not
   measured. The mixed stream's frame-buffer waits are short, because no
   thread keeps the frame buffer busy then, so the bound is exercised only
