@@ -1948,10 +1948,10 @@ module galium_vdsp_tb;
   // Port accesses behind single-issue programs. Threads 1, 3 and 5 book both slots of state
   // bank 1 on nearly every issue while the load port writes the region of thread 7 in that
   // bank, which has no frame before the load has ended (no thread at all at six threads).
-  // Then, in each round, all threads but two fetch
-  // from the op list on every issue while the frames of the other two bands complete back to
-  // back, so the second wake-up meets a pending wake fetch. The host's op-list read is swept
-  // against the first wake-up so that both requests wait for a slot together.
+  // Then, in each round, all threads but two fetch from the op list on every issue while the
+  // frames of the other two bands complete back to back, so the second wake-up meets a pending
+  // wake fetch. The host's op-list read is swept against the first wake-up so that both
+  // requests wait for a slot together.
   task automatic test_starve();
     int band_records [16][$];
     int lead;
