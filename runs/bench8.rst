@@ -78,20 +78,21 @@ bench on release 1.2's RTL with sign-off's own Verilator command and
 ``-DGALIUM_DUT=galium_vdsp``. Each run read ``ID`` 0x47560206 and took the
 six-thread cases through ``+case_dir``. The first build used the bench as
 it stood after the define was added (commit 367c734), the second the bench
-with every check above (commit 666499a). Sign-off's command with the define
-and the release's file list, from the build folder::
+with every check above (commit 666499a). From the repository root, with
+sign-off's Verilator options::
 
-    git worktree add --detach release-5f2cc31 5f2cc31
+    git worktree add --detach build/release-5f2cc31 5f2cc31
     python3 model/make_cases.py --threads 6 --out build/cases6f
     verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
       -DGALIUM_DUT=galium_vdsp --cc --main --exe --prefix Vbench --top-module galium_vdsp_tb \
       -o bench --x-initial unique --x-assign unique models.sv RTL_FILES tb/galium_vdsp_tb.sv
-    bench +verilator+seed+1 +test=NAME +case_dir=build/cases6f +period_ns=7.3
+    bench +verilator+seed+1 +test=NAME +case_dir=CASES +period_ns=7.3
 
 ``models.sv`` holds the kit's SRAM models as sign-off writes them, and
 ``RTL_FILES`` are the files of release 1.2's ``design.json``. Each run
-started in the release's worktree.
+started in the release's worktree, with ``CASES`` the absolute path of
+``build/cases6f``.
 
 .. list-table::
    :header-rows: 1
