@@ -18,9 +18,14 @@ proc snap {value origin step} {
 
 # MACRO PLAN
 # Pins of both SRAM masters lie on their south edge in R0, so MX turns them north.
-# Each entry: instance, master, orientation, lower-left corner.
+# Each entry: unit, master, orientation, lower-left corner.
 set wide RM_IHPSG13_1P_256x64_c2_bm_bist
 set narrow RM_IHPSG13_1P_256x32_c2_bm_bist
+foreach master_name [list $wide $narrow] {
+  if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
+    error "Floorplan: no master $master_name in the libraries"
+  }
+}
 set wide_width [expr {[[[ord::get_db] findMaster $wide] getWidth] / double($dbu)}]
 set wide_height [expr {[[[ord::get_db] findMaster $wide] getHeight] / double($dbu)}]
 set narrow_width [expr {[[[ord::get_db] findMaster $narrow] getWidth] / double($dbu)}]
@@ -34,31 +39,49 @@ set state_y [snap [expr {$core_y0 + $wide_height + $south_band}] $core_y0 $row_h
 set ops_x [snap [expr {$core_x1 - $narrow_width}] $core_x0 $site_width]
 
 set macro_plan [list \
-  u_coef_bank0/u_sram/u_macro $wide R0 $west_x $north_y \
-  u_coef_bank1/u_sram/u_macro $wide R0 $east_x $north_y \
-  u_state_bank0/u_sram/u_macro $wide MX $state_x [expr {$state_y + $wide_height}] \
-  u_state_bank1/u_sram/u_macro $wide R0 $state_x $state_y \
-  u_frame_buffer/u_sram/u_macro $wide MX $west_x $core_y0 \
-  u_op_store/u_sram/u_macro $narrow MX $ops_x $core_y0]
+  u_coef_bank0 $wide R0 $west_x $north_y \
+  u_coef_bank1 $wide R0 $east_x $north_y \
+  u_state_bank0 $wide MX $state_x [expr {$state_y + $wide_height}] \
+  u_state_bank1 $wide R0 $state_x $state_y \
+  u_frame_buffer $wide MX $west_x $core_y0 \
+  u_op_store $narrow MX $ops_x $core_y0]
 
+# MACROS BY UNIT
+# A unit's macro is the one block instance below it, at any depth.
 set block_instances {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    lappend block_instances [$inst getName]
+    lappend block_instances $inst
   }
 }
-if {[llength $block_instances] != [expr {[llength $macro_plan] / 5}]} {
-  error "Floorplan: found macros {$block_instances}, the plan has [expr {[llength $macro_plan] / 5}]"
+if {[llength $block_instances] != [llength $macro_plan] / 5} {
+  error "Floorplan: found macros {[lmap inst $block_instances {$inst getName}]}, the plan has [expr {[llength $macro_plan] / 5}]"
+}
+set macros [dict create]
+foreach {unit master orientation x y} $macro_plan {
+  set pattern "*$unit/*"
+  set found {}
+  foreach inst $block_instances {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "Floorplan: [llength $found] macros match $pattern, the plan needs one of $master"
+  }
+  set inst [lindex $found 0]
+  if {[[$inst getMaster] getName] ne $master} {
+    error "Floorplan: [$inst getName] is a [[$inst getMaster] getName], the plan needs $master"
+  }
+  dict set macros $unit $inst
 }
 
 # MACRO PLACEMENT
 set halo_side 20.0
 set halo_pins 40.0
-foreach {name master orientation x y} $macro_plan {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    error "Floorplan: no instance $name of $master"
-  }
+foreach {unit master orientation x y} $macro_plan {
+  set inst [dict get $macros $unit]
+  set name [$inst getName]
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM
 
@@ -83,10 +106,10 @@ foreach {name master orientation x y} $macro_plan {
 }
 
 # PIN PLACEMENT
-set fb_box [[$block findInst u_frame_buffer/u_sram/u_macro] getBBox]
-set ops_box [[$block findInst u_op_store/u_sram/u_macro] getBBox]
-set coef0_box [[$block findInst u_coef_bank0/u_sram/u_macro] getBBox]
-set coef1_box [[$block findInst u_coef_bank1/u_sram/u_macro] getBBox]
+set fb_box [[dict get $macros u_frame_buffer] getBBox]
+set ops_box [[dict get $macros u_op_store] getBBox]
+set coef0_box [[dict get $macros u_coef_bank0] getBBox]
+set coef1_box [[dict get $macros u_coef_bank1] getBBox]
 set die [$block getDieArea]
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set die_y1 [expr {[$die yMax] / double($dbu)}]
