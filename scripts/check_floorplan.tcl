@@ -19,7 +19,9 @@ read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08
 read_liberty $sram_views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram_views/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
-# Every object query of the constraints must find something.
+# Every object query of the constraints must find something, and so must each
+# pattern of a query that lists several, since the query as a whole still
+# finds the others.
 set unmatched {}
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename $command ::checked_$command
@@ -27,6 +29,12 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     set found [::checked_COMMAND {*}$args]
     if {![llength $found]} {
       lappend ::unmatched "COMMAND $args"
+    } elseif {"-of_objects" ni $args && [llength [lindex $args end]] > 1} {
+      foreach pattern [lindex $args end] {
+        if {![llength [::checked_COMMAND -quiet {*}[lrange $args 0 end-1] [list $pattern]]]} {
+          lappend ::unmatched "COMMAND $pattern"
+        }
+      }
     }
     return $found
   }]
@@ -64,14 +72,15 @@ check {abs($utilization - 0.52) <= 0.005} [format "utilization %.2f%% (synthesiz
   [expr {100.0 * $utilization}] $synthesized_area $core_area]
 
 # MACROS
-# Instance, orientation, and the corner or edge of the core that it keeps.
+# Unit, orientation, and the corner or edge of the core that its macro keeps.
+# A unit's macro is the one block instance below it, at any depth.
 set plan {
-  u_coef_bank0/u_sram/u_macro R0 north_west
-  u_coef_bank1/u_sram/u_macro R0 north_east
-  u_state_bank0/u_sram/u_macro MX centre
-  u_state_bank1/u_sram/u_macro R0 centre
-  u_frame_buffer/u_sram/u_macro MX south_west
-  u_op_store/u_sram/u_macro MX south_east
+  u_coef_bank0 R0 north_west
+  u_coef_bank1 R0 north_east
+  u_state_bank0 MX centre
+  u_state_bank1 R0 centre
+  u_frame_buffer MX south_west
+  u_op_store MX south_east
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -83,12 +92,19 @@ check {[llength $macros] == 6} "six macros placed ([llength $macros])"
 
 set row [expr {3.78 * $dbu}]
 set site [expr {0.48 * $dbu}]
-foreach {name orientation place} $plan {
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    check 0 "macro $name exists"
-    continue
+set unit_macros [dict create]
+foreach {unit orientation place} $plan {
+  set found {}
+  foreach inst $macros {
+    if {[string match "*$unit/*" [$inst getName]]} {
+      lappend found $inst
+    }
   }
+  check {[llength $found] == 1} "one macro matches *$unit/* ([llength $found])"
+  if {[llength $found] != 1} continue
+  set inst [lindex $found 0]
+  set name [$inst getName]
+  dict set unit_macros $unit $inst
   set box [$inst getBBox]
   check {[$inst getOrient] eq $orientation} "$name is $orientation ([$inst getOrient])"
   check {[$inst getPlacementStatus] in {FIRM LOCKED}} "$name is fixed ([$inst getPlacementStatus])"
@@ -104,11 +120,13 @@ foreach {name orientation place} $plan {
   }
   check $kept "$name keeps the $place of the core"
 }
-set lower [$block findInst u_state_bank1/u_sram/u_macro]
-set upper [$block findInst u_state_bank0/u_sram/u_macro]
-if {$lower ne "NULL" && $upper ne "NULL"} {
+if {[dict exists $unit_macros u_state_bank0] && [dict exists $unit_macros u_state_bank1]} {
+  set upper [dict get $unit_macros u_state_bank0]
+  set lower [dict get $unit_macros u_state_bank1]
   check {[[$upper getBBox] yMin] == [[$lower getBBox] yMax] && [[$upper getBBox] xMin] == [[$lower getBBox] xMin]} \
     "state banks stand back to back, bank 0 above bank 1"
+} else {
+  check 0 "state banks stand back to back, bank 0 above bank 1 (a bank has no macro)"
 }
 foreach first $macros {
   foreach second $macros {
@@ -196,10 +214,6 @@ dict for {edge pins} $order {
 # SOUTH SPAN
 # The stream and load pins must fit between the frame buffer and the op list,
 # outside their 20 um side halos.
-set frame_box [[$block findInst u_frame_buffer/u_sram/u_macro] getBBox]
-set ops_box [[$block findInst u_op_store/u_sram/u_macro] getBBox]
-set span_low [expr {[$frame_box xMax] + 20 * $dbu}]
-set span_high [expr {[$ops_box xMin] - 20 * $dbu}]
 set first_x {}
 set last_x {}
 foreach pin [dict get $order south] {
@@ -212,10 +226,18 @@ foreach pin [dict get $order south] {
     }
   }
 }
-check {$first_x ne "" && $first_x >= $span_low && $last_x <= $span_high} [format \
-  "south pins within the %.1f um between the frame buffer and the op list (they take %.1f um)" \
-  [expr {($span_high - $span_low) / double($dbu)}] \
-  [expr {$first_x eq "" ? 0 : ($last_x - $first_x) / double($dbu)}]]
+if {[dict exists $unit_macros u_frame_buffer] && [dict exists $unit_macros u_op_store]} {
+  set frame_box [[dict get $unit_macros u_frame_buffer] getBBox]
+  set ops_box [[dict get $unit_macros u_op_store] getBBox]
+  set span_low [expr {[$frame_box xMax] + 20 * $dbu}]
+  set span_high [expr {[$ops_box xMin] - 20 * $dbu}]
+  check {$first_x ne "" && $first_x >= $span_low && $last_x <= $span_high} [format \
+    "south pins within the %.1f um between the frame buffer and the op list (they take %.1f um)" \
+    [expr {($span_high - $span_low) / double($dbu)}] \
+    [expr {$first_x eq "" ? 0 : ($last_x - $first_x) / double($dbu)}]]
+} else {
+  check 0 "south pins between the frame buffer and the op list (one of them has no macro)"
+}
 
 # ROUTING LAYERS
 set settings [open $root/flow/config.mk]
@@ -270,7 +292,11 @@ foreach supply {VDD VSS} {
 # SCAN
 # Repair buffers the scan enable like any other net, so its tree counts too.
 set scan_enable_nets {}
-set nets [list [[$block findBTerm scan_en] getNet]]
+set scan_enable [$block findBTerm scan_en]
+if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+  error "no port scan_en with a net"
+}
+set nets [list [$scan_enable getNet]]
 while {[llength $nets]} {
   set nets [lassign $nets current]
   dict set scan_enable_nets $current 1
@@ -349,7 +375,11 @@ proc clock_root {net} {
 set chains 0
 set chained 0
 for {set index 0} {$index < 9} {incr index} {
-  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  if {$scan_in eq "NULL" || [$scan_in getNet] eq "NULL"} {
+    error "no port scan_in\[$index\] with a net"
+  }
+  set net [$scan_in getNet]
   set length 0
   set clocks {}
   set end ""
