@@ -13,6 +13,9 @@ set utilization 0.52
 set margin_x 10.08
 set margin_y 11.34
 set site [[ord::get_db] findMaster sg13g2_inv_1]
+if {$site eq "NULL"} {
+  error "Floorplan: no master sg13g2_inv_1 to take the site from"
+}
 set site_width [expr {double([[$site getSite] getWidth]) / $dbu}]
 set row_height [expr {double([[$site getSite] getHeight]) / $dbu}]
 

@@ -9,12 +9,17 @@ set lines [split [read $table] \n]
 close $table
 
 foreach {corner scale} {slow 1.12 fast 0.88} {
+  set scaled 0
   foreach line $lines {
     if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s+(.*)$} $line -> command arguments]} continue
     set index [lsearch -exact $arguments -capacitance]
     if {$index >= 0} {
       lset arguments $index+1 [expr {[lindex $arguments $index+1] * $scale}]
+      incr scaled
     }
     $command {*}$arguments -corner $corner
+  }
+  if {!$scaled} {
+    error "Layer RC: no set_layer_rc or set_wire_rc line with -capacitance in $::env(PLATFORM_DIR)/setRC.tcl"
   }
 }

@@ -6,6 +6,19 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 
+# Every supply pin must match one of the patterns above.
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected]} {
+  error "PDN: [llength $unconnected] supply pins match no global connection, such as [lrange $unconnected 0 4]"
+}
+
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID

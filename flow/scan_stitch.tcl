@@ -1,5 +1,8 @@
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_2]
+if {$buffer_master eq "NULL"} {
+  error "Scan: no master sg13g2_buf_2"
+}
 
 proc ::driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -23,6 +26,9 @@ proc ::clock_port {net} {
     set input [$inst findITerm CLK]
     if {$input eq "NULL"} {
       set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
     }
     set net [$input getNet]
   }
@@ -59,6 +65,11 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   dict lappend domains $port [list $inst $x $y]
 }
+dict for {clock flops} $domains {
+  if {![llength $flops]} {
+    error "Scan: no sg13g2_sdf* flop on $clock"
+  }
+}
 
 # FLOPS THAT THE RESET CLEARS
 # A scan output must be known after reset, so each chain ends on a flop that
@@ -93,7 +104,11 @@ proc ::clock_runs {inst} {
   return 0
 }
 
-set_case_analysis 0 [get_ports {rst_core_n rst_cfg_n}]
+set reset_ports [get_ports -quiet {rst_core_n rst_cfg_n}]
+if {[llength $reset_ports] != 2} {
+  error "Scan: rst_core_n and rst_cfg_n match [llength $reset_ports] ports"
+}
+set_case_analysis 0 $reset_ports
 set cleared [dict create]
 set held {}
 for {set level 0} {$level < 3} {incr level} {
@@ -120,7 +135,7 @@ for {set level 0} {$level < 3} {incr level} {
 foreach output $held {
   unset_case_analysis $output
 }
-unset_case_analysis [get_ports {rst_core_n rst_cfg_n}]
+unset_case_analysis $reset_ports
 
 set ::chain_ends [dict create]
 dict for {inst level} $cleared {
@@ -196,7 +211,12 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
 # STITCHING
 set index 0
 foreach members $chains {
-  set scan_in [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set scan_in_port [$block findBTerm "scan_in\[$index\]"]
+  set port [$block findBTerm "scan_out\[$index\]"]
+  if {$scan_in_port eq "NULL" || $port eq "NULL"} {
+    error "Scan: no port scan_in\[$index\] or scan_out\[$index\]"
+  }
+  set scan_in [$scan_in_port getNet]
   set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$index"]
   set input_net [odb::dbNet_create $block "scan_in_net_$index"]
   [$input_buffer findITerm A] connect $scan_in
@@ -211,7 +231,6 @@ foreach members $chains {
     set previous [[$inst findITerm Q] getNet]
   }
 
-  set port [$block findBTerm "scan_out\[$index\]"]
   set driver [driver_of [$port getNet]]
   if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
     set output_buffer [$driver getInst]

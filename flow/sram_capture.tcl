@@ -10,9 +10,11 @@ set units [$block getDbUnitsPerMicron]
 set clearance [expr {round(42 * $units)}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set moved 0
+set macros 0
 
 foreach macro [$block getInsts] {
   if {![[$macro getMaster] isBlock]} continue
+  incr macros
   set box [$macro getBBox]
   set stagger 0
   foreach pin [lsort -command {apply {{a b} {
@@ -35,5 +37,8 @@ foreach macro [$block getInsts] {
       incr moved
     }
   }
+}
+if {!$macros} {
+  error "SRAM capture: no instance of a block master"
 }
 puts "SRAM capture: $moved registers moved to their pins"

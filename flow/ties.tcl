@@ -9,6 +9,9 @@ set added 0
 
 foreach {master_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
   set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "Ties: no master $master_name"
+  }
   set ties {}
   foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $master} {

@@ -8,6 +8,9 @@ set fanout_limit 8
 source $::env(GALIUM_FLOW)/place_groups.tcl
 
 foreach {master_name output} {sg13g2_tiehi L_HI sg13g2_tielo L_LO} {
+  if {[[ord::get_db] findMaster $master_name] eq "NULL"} {
+    error "Ties: no master $master_name"
+  }
   set ties {}
   set pins {}
   foreach inst [$block getInsts] {

@@ -32,6 +32,9 @@ if {[regexp -line {^\s*(set_driving_cell|set_load)\M.*\\$} $text]} {
   error "set_driving_cell or set_load continues on the next line in $::env(VIEWS_SDC)"
 }
 set dropped [regsub -all -line {^\s*(set_driving_cell|set_load)\M.*$} $text "" text]
+if {!$dropped} {
+  error "no set_driving_cell or set_load line to drop in $::env(VIEWS_SDC)"
+}
 set copy [open $::env(VIEWS_MODEL_SDC) w]
 puts $copy $text
 close $copy
