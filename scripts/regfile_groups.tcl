@@ -1,9 +1,17 @@
-set regfile $::env(REGFILE_INSTANCE)
 foreach library $::env(REGFILE_LIBERTY) {
   read_liberty $library
 }
 read_verilog $::env(REGFILE_NETLIST)
 link_design $::env(REGFILE_TOP)
+
+# The register file is the one instance of its module, whose name synthesis
+# extends with the instance path.
+set pattern "$::env(REGFILE_MODULE)*"
+set found [get_cells -hierarchical -quiet -filter "ref_name =~ $pattern" *]
+if {[llength $found] != 1} {
+  error "[llength $found] instances of a module $pattern in $::env(REGFILE_NETLIST), one expected"
+}
+set regfile [get_full_name [lindex $found 0]]
 
 proc port_bits {name} {
   set bits [get_pins -quiet $::regfile/$name\[*\]]
@@ -18,7 +26,11 @@ proc port_bits {name} {
 proc slice {name first count} {
   set pins {}
   for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend pins [get_pins $::regfile/$name\[$bit\]]
+    set pin [get_pins -quiet $::regfile/$name\[$bit\]]
+    if {$pin eq ""} {
+      error "$::regfile has no pin $name\[$bit\]"
+    }
+    lappend pins $pin
   }
   return $pins
 }
@@ -45,6 +57,7 @@ proc write_group {file group role objects} {
 }
 
 set output [open $::env(REGFILE_GROUPS) w]
+puts $output "instance $regfile"
 set data_bits [expr {[port_bits read_data] / 3}]
 set reg_bits [expr {[port_bits read_reg] / 3}]
 set write_bits [expr {[port_bits write_data] / 2}]
@@ -83,6 +96,9 @@ foreach cell [get_cells -hierarchical *] {
   if {[string first "$regfile/" [get_full_name $cell]] != 0 || [llength $library_cell] == 0} continue
   set area [expr {$area + [get_property $library_cell area]}]
   incr cells
+}
+if {!$cells} {
+  error "no cell under $regfile/ has a Liberty cell"
 }
 puts $output "area synthesized $area"
 puts $output "cells synthesized $cells"

@@ -43,6 +43,14 @@ while {[gets $table line] >= 0} {
   dict lappend groups $group,$role $object
 }
 close $table
+# Without its startpoints a group would be timed from anywhere.
+if {[info exists absent]} {
+  dict for {key count} $absent {
+    if {![dict exists $groups $key]} {
+      error "group [string map {, { }} $key]: none of its $count objects is in the database"
+    }
+  }
+}
 puts "missing $missing"
 if {[info exists absent]} {
   dict for {key count} $absent {
@@ -87,6 +95,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   incr cells
+}
+if {!$cells} {
+  error "no instance under $::env(REGFILE_INSTANCE)/ in the database"
 }
 puts "area layout $area"
 puts "cells layout $cells"
