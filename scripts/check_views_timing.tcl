@@ -17,7 +17,11 @@ if {$::env(VIEWS_SPEF) ne ""} {
     if {$name eq "" || [string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set pin [sta::get_port_pin [get_ports $name]]
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        error "unannotated driver $name is neither a pin nor a port"
+      }
+      set pin [sta::get_port_pin $port]
     }
     set net [$pin net]
     set loads 0
@@ -48,11 +52,19 @@ foreach clock [all_clocks] {
   puts "clock [get_name $clock] $names"
   lappend sources {*}$names
 }
-foreach port [get_ports *] {
+set ports [get_ports -quiet *]
+if {![llength $ports]} {
+  error "$::env(VIEWS_TOP) has no port"
+}
+foreach port $ports {
   puts "port [get_full_name $port] [get_property $port direction]"
 }
 if {[info exists ::env(VIEWS_INSTANCE)]} {
-  foreach pin [get_pins $::env(VIEWS_INSTANCE)/*] {
+  set pins [get_pins -quiet $::env(VIEWS_INSTANCE)/*]
+  if {![llength $pins]} {
+    error "no pin matches $::env(VIEWS_INSTANCE)/*"
+  }
+  foreach pin $pins {
     puts "pin [get_property $pin lib_pin_name] [get_property $pin direction]"
   }
 }

@@ -33,7 +33,11 @@ if {$::env(CLOCK_TREE_SPEF) ne ""} {
     if {[string match "Found *" $name]} continue
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
-      set pin [sta::get_port_pin [get_ports $name]]
+      set port [get_ports -quiet $name]
+      if {$port eq ""} {
+        error "unannotated driver $name is neither a pin nor a port"
+      }
+      set pin [sta::get_port_pin $port]
     }
     set net [$pin net]
     set loads 0
@@ -61,6 +65,16 @@ if {$::env(CLOCK_TREE_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
+# LOOKUPS
+# A database name that the timing graph does not hold stops the session.
+proc timing_object {command name} {
+  set found [$command -quiet $name]
+  if {![llength $found]} {
+    error "$command finds no $name"
+  }
+  return $found
+}
+
 # CELL KINDS
 set kinds {}
 proc cell_kind {inst} {
@@ -78,7 +92,7 @@ proc cell_kind {inst} {
       set kind buffer
     } elseif {[get_property $cell is_inverter]} {
       set kind inverter
-    } elseif {[get_property [get_cells [$inst getName]] is_clock_gate]} {
+    } elseif {[get_property [timing_object get_cells [$inst getName]] is_clock_gate]} {
       set kind gate
     } elseif {[$master isSequential]} {
       set kind flop
@@ -115,7 +129,7 @@ proc loaded {net} {
 }
 
 proc print_slew {name} {
-  set pin [get_pins $name]
+  set pin [timing_object get_pins $name]
   puts [format "slew %s %.6f" $name [get_property $pin slew_max]]
 }
 
@@ -127,6 +141,9 @@ set queue {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [$block findBTerm [get_full_name $source]]
+    if {$port eq "NULL"} {
+      error "clock [get_name $clock] comes from [get_full_name $source], which is no port of the block"
+    }
     puts "source [get_name $clock] [get_full_name $source]"
     lappend queue [list [get_name $clock] [$port getNet] free 0]
   }
@@ -167,7 +184,7 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
         if {![clock_pin $iterm]} {
           set kind other
         } else {
-          set sink [get_pins $pin]
+          set sink [timing_object get_pins $pin]
           set arrival [format "%.6f %.6f" [get_property $sink arrival_min_rise] [get_property $sink arrival_max_rise]]
         }
       }
@@ -190,7 +207,7 @@ set routed {}
 foreach item $tree_nets {
   lassign $item clock part net
   if {[$net getWire] ne "NULL"} {
-    lappend routed [get_nets [$net getName]]
+    lappend routed [timing_object get_nets [$net getName]]
   }
 }
 set lengths {}
@@ -220,7 +237,11 @@ foreach item $tree_nets {
 # PORT REGISTERS
 # The registers that capture an input port or launch an output port, found
 # in the timing graph.
-foreach port [get_ports $::env(CLOCK_TREE_PORTS)] {
+set ports {}
+foreach pattern $::env(CLOCK_TREE_PORTS) {
+  lappend ports {*}[timing_object get_ports $pattern]
+}
+foreach port $ports {
   set name [get_full_name $port]
   if {[get_property $port direction] eq "input"} {
     set pins [get_fanout -from $port -endpoints_only -flat]

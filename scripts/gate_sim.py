@@ -91,9 +91,10 @@ def cell_models(work):
 
 def sram_models(netlist_text):
     masters = sorted(set(re.findall(r"^\s*(RM_IHPSG13_\w+)\s", netlist_text, flags=re.M)))
+    if not masters:
+        fail("the netlist instantiates no SRAM master (RM_IHPSG13_*)")
     files = [kit_file(SRAM / f"verilog/{master}.v") for master in masters]
-    if masters:
-        files.append(kit_file(SRAM / "verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
+    files.append(kit_file(SRAM / "verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
     return masters, files
 
 
