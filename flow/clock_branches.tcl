@@ -362,7 +362,7 @@ proc ::build_port_branch {name clocks {delay_masters {}}} {
     set sum_y 0
     foreach pin $group {
       lassign $pin x y iterm
-      lappend left [$iterm getNet]
+      dict set left [[$iterm getNet] getName] [$iterm getNet]
       $iterm disconnect
       $iterm connect $leaf_net
       incr sum_x $x
@@ -433,7 +433,12 @@ proc ::build_port_branch {name clocks {delay_masters {}}} {
   if {[llength $delay_masters]} {
     set trunks [list $top]
   }
-  remove_idle_clock_buffers [lsort -unique $left]
+  # The old leaf nets are taken out in the order met. Sorting their handles
+  # ordered them by address, which changes from run to run, and the database
+  # gives the freed ids to the next new buffers in the order of deletion, so
+  # each run got the same tree in another object order, which the detailed
+  # router then routed differently.
+  remove_idle_clock_buffers [dict values $left]
   puts "Clock: $name port registers ([llength $clocks]) behind $index leaves"
   return $trunks
 }
