@@ -66,6 +66,10 @@ foreach inst [[[$synthesized getChip] getBlock] getInsts] {
   set master [$inst getMaster]
   set synthesized_area [expr {$synthesized_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
+# The outline is the one fixed at the RTL freeze, sized there at 52% from
+# its synthesis, so the synthesized area fills the core to that utilization.
+check {[$die dx] == round(1923.36 * $dbu) && [$die dy] == round(1281.42 * $dbu)} [format \
+  "outline %.2f x %.2f um is the RTL freeze's 1923.36 x 1281.42 um" [microns [$die dx]] [microns [$die dy]]]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$synthesized_area / $core_area}]
 check {abs($utilization - 0.52) <= 0.005} [format "utilization %.2f%% (synthesized %.0f um2 over core %.0f um2) is 52%% within 0.5 points" \
