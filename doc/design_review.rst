@@ -462,8 +462,8 @@ Eight-thread derivative
 
 The derivative ``galium_vdsp8`` is the same RTL at ``THREADS`` = 8 as a hard
 macro with its own outline, and it replaces the six-thread block in the tree.
-One reviewer with no part in the plan read the requirements, the plan's
-section on the derivative and the built design (RTL, bench, case generator,
+The review of the derivative read the requirements, the plan's section on
+the derivative and the built design (RTL, bench, case generator,
 floorplan and report scripts, sign-off configurations and the sign-off
 command's help, run records) and worked cases through them at eight threads.
 The outline, band and corridor heights, south pin pitch, frame-set cycles and
@@ -471,9 +471,10 @@ power estimate were computed again and hold. CI time and memory at eight
 threads were not checked, since no record gives their breakdown. Rows D1 to
 D5 keep what was shown.
 
-Of the runs named below, run 26 ran the derivative's floorplan stage on its
-trial netlist (D3). The bench runs of D1 and D2, the lock of D4 and a build
-of release 1.2 through the worktree target (D5) are not yet recorded.
+Run 26 ran the derivative's floorplan stage on its trial netlist (D3), and
+The bench runs of D1 and D2 are in the run record Bench at eight threads and on release 1.2's RTL. The lock of D4 follows
+the freeze. A build of release 1.2 through the worktree target (D5) has not
+been run.
 
 .. list-table::
    :header-rows: 1
@@ -490,12 +491,13 @@ of release 1.2 through the worktree target (D5) are not yet recorded.
        64 x (8 / 2) = 256, so no word is left. The case generator's own
        assertion stops it, and the ``conflict`` run fails.
      - serious
-     - At any thread count, three odd threads keep state bank 1 busy while
-       the load port writes the region of a fourth odd thread, which gets no
-       frame in that part of the run. The model's case matches.
-     - ``conflict`` run at eight threads, whose starvation part fails unless
-       the load port waits past eight cycles and reaches its reservation on
-       state bank 1; the cases check in CI
+     - At any thread count, threads 1, 3 and 5 keep state bank 1 busy while
+       the load port writes the region of thread 7 (words 192 to 255), which
+       gets no frame before the load has ended and whose program has no
+       state access. At six threads no thread owns those words, and the
+       six-thread case is unchanged. The model's case matches.
+     - ``conflict`` run at eight threads: 64 words in 523 cycles, longest
+       gap 10 cycles (reservation at 8, bound 11); the cases check in CI
    * - D2
      - The bench cannot test a wrapper. Sign-off's bench overrides no
        parameter and instantiates the design once as ``dut``, and the bench
@@ -506,8 +508,9 @@ of release 1.2 through the worktree target (D5) are not yet recorded.
      - The top module itself is renamed ``galium_vdsp8``, with ``THREADS`` = 8
        by default. The bench names its design module through a define, so
        the same bench also runs on release 1.2's RTL.
-     - Every bench run on the derivative, each reading ``ID`` 0x47560208; one
-       recorded run of the bench on release 1.2's RTL with six-thread cases
+     - Every bench run on the derivative reads ``ID`` 0x47560208. The bench
+       on release 1.2's RTL, with ``GALIUM_DUT`` set to ``galium_vdsp`` and
+       six-thread cases, passed all twelve runs (the run record Bench at eight threads and on release 1.2's RTL)
    * - D3
      - A wrapper adds a hierarchy level. Synthesis keeps the hierarchy, and
        the floorplan stage, the floorplan check, the register-file report and

@@ -424,43 +424,39 @@ Known limits
 * The pin access trial of ``make check-views`` places the LEF in R0 only,
   in a test die with no other logic, so it says nothing of the chip's
   congestion along the block's edges.
-* The derivative's mutant figures come from its sign-off run. On the same
-  RTL at six threads, the benches of releases 1.1 and 1.2 did not see the
-  faults below (release 1.2's mutant run caught 29 of 30 and 18 of 20
-  control in run 25). Release 1.2's bench was locked as release 1.1's, so
-  no check could be added for them there.
+* The derivative's bench answers the faults that passed release 1.2's locked
+  bench (the run record Bench at eight threads and on release 1.2's RTL). Bit 19 of the write-through counter's increment
+  held at 1 now fails the ``random`` and ``workload`` runs, and the load
+  descriptor's gate enable without its beat term now fails the ``load`` and
+  ``regport`` runs. Three mutants of the derivative's draw still pass, and no
+  port or register value that the specification fixes tells them apart:
 
-  - A register-port request that is not masked in the cycle after its grant.
-    The second read of state bank 1 takes a slot that nobody else wanted and
-    returns a word that is not used, and the request is withdrawn a cycle
-    later, before it could reserve. No port or register value shows it.
-  - An op-list read enable that stays high during an op-list write. The
-    macro then also drives the written word on its output, which op_store's
-    read register loads but nothing reads in that cycle. Only the macro's
-    read power changes, so no port or register value shows it.
-  - The request copy's gate enable with its ``state == IDLE`` term held
-    true. The copy then loads again while a request is high, but the
-    ``clk_cfg`` side holds the crossing's address and data for the whole
-    transfer (asserted in ``cfg_port``), so it loads the same value and no
-    port or register shows it.
-  - Bit 19 of the write-through counter's increment held at 1. The counter
-    would read wrong, but the bench checked it only for 0 after a clear and
-    covered it being non-zero. It never compared the count with the model.
-  - The load descriptor's gate enable without its beat term, a fault tried
-    by hand in a scratch copy. With a source that keeps ``ld_valid`` high,
-    ``ld_ready`` then stays high one beat too long and a fifth beat is taken
-    for a four-beat load. The bench never offered a beat beyond a load's
-    length and never checked when ``ld_ready`` falls.
+  - The request copy's gate enable with ``state == IDLE`` held true. The
+    ``clk_cfg`` side changes the crossing's fields no sooner than two
+    ``clk_cfg`` cycles after its request fell, or after a configuration
+    reset, while the synchronized request falls within three ``clk_core``
+    edges. The copy only loads again the value that it holds.
+  - A register-port request to state bank 1 that is not masked after its
+    grant. It is granted again only in a slot that nobody else wants, and the
+    second read arrives after the access has taken its word. The RTL
+    assertion ``one_access_per_request`` sees it, but the mutant check runs
+    without assertions.
+  - The register port never reserving coefficient bank 1. Only the odd
+    threads read that bank, on at most four of any five slots, so the port is
+    served within the wait bound. The mutant changes only the grant cycle and
+    the cycles that ``EVENT_BANK_CONFLICT`` counts while a reservation holds,
+    and the register request's cycle in ``clk_core`` comes from a
+    synchronizer, so no exact count can be expected.
 
-  The first two break a memory access rule of the specification, which the
-  RTL asserts, but the mutant check runs without assertions.
-* Release 1.2's check of a clearing write of ``CONTROL`` takes a discarded
-  frame's TLAST beat to leave the input FIFO's head within one ``clk_cfg``
-  cycle of being taken. The RTL gives three ``clk_core`` edges (21.9 ns) only
-  when no beat of a valid frame waits ahead of it in the FIFO (interface
-  specification, Register map). Behind a first beat that waits for a slot
-  the wait has no bound, and that bench did not send that case around a
-  clearing write.
+* The bench holds the workload's ``PERF_READY_CYCLES``, ``PERF_ISSUED``,
+  ``EVENT_BANK_CONFLICT`` and ``EVENT_WRITE_THROUGH`` to the schedule model
+  within 40 counts, because the model is not cycle exact. Counts over frames
+  sent alone are exact.
+* A discarded frame behind a first beat that waits for a free slot of its
+  band is counted only when it leaves the FIFO head, so a clearing write in
+  the meantime clears none of them. With free slots ahead it is counted
+  within 63 ``clk_core`` edges, a bound derived from the frame buffer's
+  arbitration, which the ``discard`` run exercises only with short waits.
 * A core register access repeated across the register port's crossing is
   guarded only by an RTL assertion, as the design review's case S6 records.
 * Clock branches whose leaf buffers lie on both sides of the state banks are

@@ -669,22 +669,29 @@ with cases written for six threads (design review D2).
    * - ``workload``
      - Filter program on all eight bands, three paced frame sets. Prints the
        issue rate from the counters, the frame-set cycle count and the hit
-       count of each cover property, and fails if a cover is not hit
+       count of each cover property, and fails if a cover is not hit. Every
+       counter is compared with the model's paced sets
    * - ``random`` (two cases)
-     - Random programs of every operation and field value against the model
+     - Random programs of every operation and field value against the model,
+       then one frame a band sent alone, with every event and performance
+       counter exact against the model
    * - ``backpressure``
      - ``m_axis_tready`` held low across the first four frames of every band,
        then random
    * - ``discard``
      - A disabled band, frames of bands 8 to 15, which have no thread, and
-       frames with TLAST on the wrong beat
+       frames with TLAST on the wrong beat, with clearing writes of
+       ``CONTROL`` behind a first beat that waits for its band's slot and
+       among valid frames
    * - ``load``
      - Load port during thread activity, a core reset in the cycle of a load
-       write, read-back of every bank region
+       write, read-back of every bank region, and a source that keeps
+       ``ld_valid`` high after a load's last beat
    * - ``regport``
      - Early request with late fields, op-list rewrite of an idle and of a
        running thread, write-one-to-clear and the interrupt, back-to-back
-       accesses
+       accesses, and loads whose source keeps ``ld_valid`` high after the
+       last beat
    * - ``conflict``
      - Store and load of one memory two issues apart on the frame buffer and a
        state bank, stream writes delayed by frame-buffer traffic, wake-ups that
