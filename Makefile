@@ -118,9 +118,9 @@ clean-flow:
 	rm -rf $(WORK)/results $(WORK)/logs $(WORK)/reports $(WORK)/objects $(STAMPS)
 
 # SIGN-OFF
-# The register file's synthesized area at THREADS = 6, which its report holds
-# the layout against until the eight-thread RTL freeze gives its own.
-REGFILE_ESTIMATE_UM2 = 170040
+# The register file's synthesized area at the eight-thread RTL freeze, which
+# its report holds the layout against.
+REGFILE_ESTIMATE_UM2 = 227169
 SIGNOFF_FULL = build/signoff/full
 # Clock slew at every tree pin: sign-off's 150 ps at the typical corner, and
 # the same drive at the slow one, where the kit's buffers and gate are 1.54
