@@ -190,12 +190,39 @@ and 25 do, although both dumps and the routing guides in database order are
 equal in each pair. The tree at two threads has the same content as run 23's
 at eight.
 
+The derivative at eight threads
+------------------------------
+
+Run 27 (a clean clone of 4835a31, which holds the fix) and run 28 (a second
+clean clone of the same commit, in another folder, through ``make cts``)
+both ran at ``NUM_CORES=8``. Every database up to the tree stage is equal in
+bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Run 27
+     - Run 28
+   * - ``1_synth.odb``, ``2_floorplan.odb``
+     - 65159931a14a, 79e39b16dd22
+     - 65159931a14a, 79e39b16dd22
+   * - ``3_3_place_gp.odb``, ``3_place.odb``
+     - 6cc181e56d55, d65f19a5493b
+     - 6cc181e56d55, d65f19a5493b
+   * - ``4_cts.odb``
+     - 2a6b0caa78c3
+     - 2a6b0caa78c3
+
+Run 28 stopped after the tree stage, so its routing was not compared with
+run 27's.
+
 Not checked
 -----------
 
-* The runs after the fix used two threads. Routing after the fix was not
-  repeated at eight threads, and a whole clean build was not repeated with
-  the fix.
+* The reruns of release 1.2 after the fix used two threads. At eight
+  threads the derivative was repeated through the tree stage only (runs 27
+  and 28), so routing after the fix was not repeated at eight threads.
 * The ECO and finish stages were not repeated. Runs 24 and 25 differ in
   ``flow/eco.tcl``, so no pair of existing builds covers them.
 * What differs in the bytes of ``5_1_grt.odb`` between runs with equal
@@ -206,5 +233,3 @@ Not checked
   the synthesis stamp, and with it the floorplan's input stamp, differ
   between checkouts at different paths while the databases are equal. This
   was left as it is.
-* The derivative ``galium_vdsp8``, which uses the same branch procedure, was
-  not run.
