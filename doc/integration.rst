@@ -8,9 +8,10 @@ clock, and it is configured by the host through a register port on the
 24.576 MHz configuration clock. The chip places one instance of it.
 
 The block is not signed off yet. Its outline below is the one that its trial
-synthesis gives (run 26), and the RTL freeze fixes it. Its views, clock
-arrival, power and drop figures come from its first sign-off run. Where this
-note gives a figure of an earlier release, it names the release.
+synthesis gave (run 26), fixed at its RTL freeze. Its clock arrival, power
+and drop figures come from run 26's sign-off run. Its views have not been
+written and read back yet. Where this note gives a figure of an earlier
+release, it names the release.
 
 The block and its views
 -----------------------
@@ -189,8 +190,7 @@ The chip drops its own grid onto these straps:
 * The limit on static drop, 3% per rail, is shared between the chip and the
   block, because their drops add. The chip's grid must keep its drop at the
   straps within what the block leaves. The block's own drop measured from
-  its straps comes from its sign-off run (release 1.2 had 0.05% on VDD and
-  0.09% on VSS in run 25).
+  its straps was 0.065% on VDD and 0.058% on VSS in run 26.
 
 TopMetal2
 ---------
@@ -248,8 +248,47 @@ of each clock. Each port interface (``s_axis``, ``m_axis``, ``ld`` and
 sign-off holds every port register within 0.5 ns of it (specification, Clock
 tree). The chip's clock must be balanced to the
 block's port registers, not to the Liberty models' clock-tree latency, which
-covers all registers. The port registers' arrival at the slow and fast
-corners comes from the block's sign-off run.
+covers all registers. In run 26, with sign-off's parasitics and no derates,
+the port registers' mean arrival was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Registers
+     - Slow (ns)
+     - Fast (ns)
+   * - All flip-flops
+     - ``clk_core``
+     - 7,592
+     - 2.458
+     - 1.090
+   * - ``s_axis``
+     - ``clk_core``
+     - 71
+     - 2.531
+     - 1.108
+   * - ``m_axis``
+     - ``clk_core``
+     - 83
+     - 2.465
+     - 1.086
+   * - ``ld``
+     - ``clk_core``
+     - 34
+     - 2.498
+     - 1.105
+   * - All flip-flops
+     - ``clk_cfg``
+     - 144
+     - 0.660
+     - 0.284
+   * - ``cfg``/``irq``
+     - ``clk_cfg``
+     - 84
+     - 0.703
+     - 0.301
 
 Power by mode of use
 --------------------
@@ -257,9 +296,26 @@ Power by mode of use
 Power is the sign-off command's figure on the ``workload`` bench run at the
 typical corner (1.20 V, 25 C), averaged over the whole run, and the project's
 own estimate for the parts of the run (the same netlist, activity and SPEF).
-The block is held to 24.0 mW over the whole run. Its figures for the whole
-run, the idle part and the frame sets of eight bands come from its sign-off
-run.
+The block is held to 24.0 mW over the whole run.
+
+.. list-table:: Power of run 26, typical corner
+   :header-rows: 1
+
+   * - Part of the run
+     - Time (ns)
+     - Power (mW)
+   * - Whole run (sign-off)
+     - 636,054
+     - 18.82
+   * - Idle part (own estimate)
+     - 609,029
+     - 16.95
+   * - Three frame sets of eight bands (own estimate)
+     - 27,025
+     - 62.60
+
+The free-running part of the ``clk_core`` tree (387 buffers) draws 11.2 mW
+of the whole run's 18.8 mW.
 
 A hearing aid's core idles far longer between frame sets than the workload
 does, so the idle figure sets the block's share of the battery. Release 1.2,
