@@ -12,43 +12,56 @@ RTL at six threads.
 
 ## Targets and results
 
-The figures come from run 26, the derivative's trial and first full pass: the trial synthesis,
-the floorplan derived from it and the placed database, timed with ideal clocks. The model's
-figures are those that `model/galium_model.py` prints at eight threads.
+The figures come from run 26, the derivative's trial and first full pass to GDS and sign-off
+(run record "Run 26: trial and first full pass of galium_vdsp8"), unless the row says otherwise.
 
-| Item | Target | `galium_vdsp8` |
+| Item | Target | `galium_vdsp8`, run 26 |
 |---|---|---|
-| Power, whole workload run | at most 24.0 mW | |
-| Power, frame-set window | reported | |
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.03 ns placed, ideal clocks |
-| Hold, slow and fast | 50 ps uncertainty | |
-| Issue rate, six or more threads ready | at least 800 per mille | model 999 |
-| Frame set, 8 bands x 32 taps | at most 1,400 cycles | model 1,165 to 1,173 |
+| Power, whole workload run | at most 24.0 mW | 18.82 mW (sign-off, typical corner) |
+| Power, frame-set window and idle | reported | 62.60 and 16.95 mW (own estimate) |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.123 ns |
+| Hold, slow and fast | 50 ps uncertainty | +0.062 ns (fast) |
+| Issue rate, six or more threads ready | at least 800 per mille | 999 |
+| Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 |
 | Starting utilization | 52% | 51.99%, die 1,923.36 x 1,281.42 um |
-| Placed cells | about 31,000 | 40,115 placed; 38,347 synthesized |
-| Hold buffers | under 8% of cell area | |
-| Port budgets | 2.9, 3.65 and 20 ns | in the SDC; sdc and constrained pass (early check) |
-| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | |
-| Static IR drop | 3% per rail | |
-| Register-file read | one cycle with write-through | not among the worst placed paths |
+| Placed cells | about 31,000 | 40,115 after placement, 46,890 at sign-off; 38,347 synthesized |
+| Hold buffers | under 8% of cell area | 4.34% |
+| Port budgets | 2.9, 3.65 and 20 ns | met in both modes at every corner |
+| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | 0.251 ns (slow) |
+| Clock slew at every tree pin | 150 ps typical, 230 ps slow | 150.9 and 193.3 ps, one pin over (listed in signoff/pending) |
+| Static IR drop | 3% per rail | 0.065% VDD, 0.058% VSS |
+| Register-file read | one cycle with write-through | worst read setup +0.336 ns (select, port 0) |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design |
-| Line and branch coverage | 90% each | |
-| Mutants caught | 26 of 30, 14 of 20 control | |
+| Line and branch coverage | 90% each | 100% and 100% |
+| Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 
 ## Status
 
-**`galium_vdsp8` is not signed off.** Run 26 synthesized it at eight threads, derived its outline
-at 52% in a 3:2 rectangle and placed it. The worst placed setup slack is +0.03 ns, and neither
-the register-file read nor the issue select is among the worst paths, so the trial called for no
-RTL change. Sign-off's early check passed on the placed database. The routed, power and
-sign-off figures of the table come from the same run's full pass to GDS. The RTL freeze then
-fixes the outline, which joins the locked limits in signoff/galium_vdsp8.limits.toml, and closure
-to SIGNOFF PASS follows it.
+**`galium_vdsp8` is not signed off.** Run 26 took it from its first synthesis to GDS in a
+development build folder. Its sign-off run passed 29 checks and failed only the record check,
+because no figures of the derivative had been recorded yet. They are now recorded from that run.
+The project's scan shift, four-state, targets and register-file scripts passed, and the
+clock-tree script failed on one repeater input at 150.9 ps at the typical corner. The trial
+placement met timing with ideal clocks (+0.03 ns), so no RTL change was called for.
+
+Run 27 rebuilt the freeze commit from an empty build folder. Its result is in the run table. Two
+clean builds of that commit at eight threads (runs 27 and 28) gave byte-identical databases
+through the clock-tree stage, after the fix that the run record "Runs 23 and 24: two clean
+builds that differ" gives for release 1.2's unrepeatable runs.
+
+### RTL freeze
+
+The derivative's RTL is frozen at commit 4835a31 (RTL unchanged since d4dab3d), with `THREADS`
+= 8. Synthesis gives 38,347 cells and 730,022 um2 of standard cells, with 515,391 um2 of SRAMs.
+At 52% in a 3:2 die that makes a core of 1,903.20 x 1,258.74 um and a die of 1,923.36 x
+1,281.42 um (2,464,632 um2), which the flow now keeps. The specification's Floorplan section
+derives it. The outline joins the locked limits as a die-area goal, and closure to SIGNOFF PASS
+follows it.
 
 Its 40,115 placed cells are 29% over the requirement's size of about 31,000 placed cells, against
 17% for the six-thread freeze (36,239 in run 15). The specification's Size section gives the
-parts. Known weaknesses that do not fail a check are listed in the integration notes, Known
-limits.
+parts. Known weaknesses that do not fail a check, three surviving mutants among them, are listed
+in the integration notes, Known limits.
 
 ## Earlier releases
 
@@ -80,7 +93,8 @@ The test command, run by CI, is:
 It runs the model's self-test, checks that the committed test cases are what the generator
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through placement, checks the floorplan, and runs the sign-off command's early
-check on the placed database. Its time on the derivative has not been measured yet.
+check on the placed database. On the derivative it passed in 22.6 minutes with four threads
+(NUM_CORES=4) on a busy machine, at commit bd54529.
 
 `make signoff` builds the design to GDS, its ECO stage on the routed database included, and then
 runs the whole sign-off and the project's own checks: the scan shift, the four-state runs, the
