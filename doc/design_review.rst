@@ -473,8 +473,9 @@ D5 keep what was shown.
 
 Run 26 ran the derivative's floorplan stage on its trial netlist (D3), and
 The bench runs of D1 and D2 are in the run record Bench at eight threads and on release 1.2's RTL. The lock of D4 follows
-the freeze. A build of release 1.2 through the worktree target (D5) has not
-been run.
+the freeze. For D5, ``make release-tree RELEASE_COMMIT=5f2cc31`` and
+``make floorplan`` in that worktree built release 1.2 through its floorplan
+stage. Its full build was not run.
 
 .. list-table::
    :header-rows: 1

@@ -379,6 +379,37 @@ A dash marks a figure that the run did not reach.
      - 0
      - 883,508
      - not recorded
+   * - 26
+     - ``galium_vdsp8``: trial and first full pass, development folder; SRAM
+       clock chains shared by the state banks taken out
+     - GDS and sign-off (FAIL: record)
+     - +0.123
+     - 0
+     - 2,741
+     - 0
+     - 0
+     - 1,027,148
+     - 46,890
+   * - 27
+     - ``galium_vdsp8``: clean clone of the freeze commit 4835a31
+     - RUN27_STAGE
+     - RUN27_WNS
+     - RUN27_TNS
+     - RUN27_HOLD
+     - RUN27_OVERFLOW
+     - RUN27_DRC
+     - RUN27_AREA
+     - RUN27_CELLS
+   * - 28
+     - ``galium_vdsp8``: second clean clone of 4835a31, for repeatability
+     - clock tree
+     - not recorded
+     - not recorded
+     - not recorded
+     - -
+     - -
+     - not recorded
+     - not recorded
 
 The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
@@ -414,13 +445,19 @@ Records
   development folder (runs 19 to 21).
 - ``run22_release12.rst``: the clock entry and the port branches' delays
   fixed, and release 1.2's clean runs (runs 22 to 25).
+- ``repeatability.rst``: why runs 23 and 24 differ, the fix, and the
+  derivative's runs 27 and 28 equal through the tree stage.
+- ``bench8.rst``: the testbench at eight threads, its new checks, the
+  surviving mutants, and the bench on release 1.2's RTL.
+- ``run26_derivative.rst``: the derivative's trial and first full pass.
 
-``layout.png`` and ``density.png`` show run 25's final layout of release
-1.2 (cells coloured by unit with the 131 clock gates marked in black, and
-cell area over free area in 20 um bins), made by ``runs/layout_images.py``
-with ``make run-images``.
+``layout.png`` and ``density.png`` show run 26's final layout of
+``galium_vdsp8`` (cells coloured by unit with the 149 clock gates marked in
+black, and cell area over free area in 20 um bins), made by
+``runs/layout_images.py`` with ``make run-images``.
 ``layout_discard.png`` shows release 1.1 with the ECO's cells marked in
-black, made with ``make run-images-discard``.
-``signoff.csv`` holds the figures written by ``signoff run --record``:
-release 1.2's (``galium_vdsp``) from run 23 and release 1.1's
-(``galium_vdsp-discard``) from run 16.
+black, made at release 1.1's commit fae965a.
+``signoff.csv`` holds the figures written by ``signoff run --record``: the
+derivative's (``galium_vdsp8``) from run 26, and those of the retired
+six-thread releases, release 1.2's (``galium_vdsp``) from run 23 and release
+1.1's (``galium_vdsp-discard``) from run 16.
