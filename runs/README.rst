@@ -392,14 +392,14 @@ A dash marks a figure that the run did not reach.
      - 46,890
    * - 27
      - ``galium_vdsp8``: clean clone of the freeze commit 4835a31
-     - RUN27_STAGE
-     - RUN27_WNS
-     - RUN27_TNS
-     - RUN27_HOLD
-     - RUN27_OVERFLOW
-     - RUN27_DRC
-     - RUN27_AREA
-     - RUN27_CELLS
+     - GDS and sign-off (FAIL: record)
+     - +0.071
+     - 0
+     - 2,741
+     - 0
+     - 0
+     - 1,027,224
+     - 46,901
    * - 28
      - ``galium_vdsp8``: second clean clone of 4835a31, for repeatability
      - clock tree
@@ -451,7 +451,7 @@ Records
   surviving mutants, and the bench on release 1.2's RTL.
 - ``run26_derivative.rst``: the derivative's trial and first full pass.
 
-``layout.png`` and ``density.png`` show run 26's final layout of
+``layout.png`` and ``density.png`` show run 27's final layout of
 ``galium_vdsp8`` (cells coloured by unit with the 149 clock gates marked in
 black, and cell area over free area in 20 um bins), made by
 ``runs/layout_images.py`` with ``make run-images``.

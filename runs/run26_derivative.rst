@@ -1,5 +1,5 @@
-Run 26: trial and first full pass of galium_vdsp8
-=================================================
+Runs 26 and 27: trial and first full passes of galium_vdsp8
+===========================================================
 
 Run 26 took the eight-thread derivative ``galium_vdsp8`` from its first
 synthesis to GDS and a complete sign-off run, in the development build
@@ -144,6 +144,60 @@ but the edge is set by the wire, not by the driver, so it shrinks only to
 0.80 of that at the typical corner rather than to the 0.65 that the slow
 limit assumes. The ECO stage splits slow branches only below ``clkbuf``
 drivers, so this net was not looked at.
+
+Run 27: the freeze commit from an empty build folder
+----------------------------------------------------
+
+Run 27 built commit 4835a31, the RTL freeze with the outline fixed and the
+repeatability fix, in a clean clone with an empty build folder (``make -j2
+signoff NUM_CORES=8``, 2 h 58 min on a machine shared with other runs). Its
+tree stage ended as run 26's last one did (+0.104 ns, 2,728 hold buffers).
+Routing had no overflow and no violation, and the ECO stage ended at
++0.071 ns setup and +0.059 ns hold on extracted wires.
+
+Sign-off failed only the record check, since the commit holds no recorded
+figures of the derivative::
+
+    SIGNOFF FAIL galium_vdsp8 (not signed off): 28 passed; failed: record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The lock check is not applicable in a clone outside the project's folder.
+Its main figures lie close to run 26's, which are now recorded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 26
+     - Run 27
+   * - Setup, slow (ns)
+     - +0.123
+     - +0.071
+   * - Hold, fast (ns)
+     - +0.062
+     - +0.059
+   * - Power (mW)
+     - 18.82
+     - 18.82
+   * - Cell area (um2)
+     - 1,027,148
+     - 1,027,224
+   * - Wire length (um)
+     - 4,256,829
+     - 4,257,167
+   * - Port skew (ns)
+     - 0.251
+     - 0.255
+
+Scan shift, four-state, targets and the register-file report passed again
+(worst register-file setup +0.071 ns at write port 0), and the own power
+estimate gave 18.81 mW over the whole run, 16.95 mW idle and 62.60 mW in the
+frame sets. The clock-tree script failed
+on the same pin as in run 26, ``wire20201/A`` at 150.9 ps at the typical
+corner. Its input net ``net20202`` runs from a ``buf_16`` above the state
+banks at (683.5, 563.2) to ``wire20201`` at their west end at
+(537.1, 362.9): 346 um apart, but 905 um as routed round the banks. The
+post-tree step that puts a repeater past the nearer end of a macro row
+treats only sinks that lie across the row from their driver, not beside it.
 
 Not checked
 -----------
