@@ -44,10 +44,13 @@ The project's scan shift, four-state, targets and register-file scripts passed, 
 clock-tree script failed on one repeater input at 150.9 ps at the typical corner. The trial
 placement met timing with ideal clocks (+0.03 ns), so no RTL change was called for.
 
-Run 27 rebuilt the freeze commit from an empty build folder. Its result is in the run table. Two
-clean builds of that commit at eight threads (runs 27 and 28) gave byte-identical databases
-through the clock-tree stage, after the fix that the run record "Runs 23 and 24: two clean
-builds that differ" gives for release 1.2's unrepeatable runs.
+Run 27 rebuilt the freeze commit from an empty build folder in 2 h 58 min. Its sign-off also
+failed only the record check, as that commit holds no recorded figures, at +0.071 ns setup,
++0.059 ns hold and 18.82 mW, with the same clock-slew miss. Compared by hand, its main figures
+lie within the record check's 2% of run 26's recorded ones, but the check itself was not run on
+it. Two clean builds of that commit at eight threads (runs 27 and 28) gave byte-identical
+databases through the clock-tree stage, after the fix that the run record "Runs 23 and 24: two
+clean builds that differ" gives for release 1.2's unrepeatable runs.
 
 ### RTL freeze
 
