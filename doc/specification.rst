@@ -737,8 +737,11 @@ thread, and it does not meet the planned size either. Its trial placement
 as at six threads: the flip-flops, the register file's read selection, and
 the buffers that scan and the kit's fanout limit of 8 ask for.
 
-Going from six to eight threads adds 3,365 synthesized cells and 81,996 um2
-to the six-thread freeze (34,982 cells and 648,026 um2 in run 15), and the
+Against release 1.2's RTL freeze at six threads (commit 87c7468, 34,329
+synthesized cells), the derivative has 4,018 more synthesized cells. Going
+from six to eight threads adds 3,365 synthesized cells and 81,996 um2 to
+release 1.0's six-thread freeze (34,982 cells and 648,026 um2 in run 15),
+and the
 register file takes 68% of that area. Its synthesized area grows from 170,040 um2 (run 14)
 to 225,843 um2 (run 26), with 512 more flip-flops and a 32:1 instead of a
 24:1 selection on each of the 192 read bits.
