@@ -97,8 +97,8 @@ It runs the model's self-test, checks that the committed test cases are what the
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through placement, checks the floorplan, and runs the sign-off command's early
 check on the placed database. On the derivative it passed in 23.0 minutes at eight threads, on a
-clean clone of commit 8b71f52 with an empty HOME. The mutant check takes 12 of them, so CI is
-over its 20-minute aim.
+clean clone of commit 8b71f52 with an empty HOME. The sign-off command's function checks take
+12 of them and the flow through placement most of the rest, so CI is over its 20-minute aim.
 
 `make signoff` builds the design to GDS, its ECO stage on the routed database included, and then
 runs the whole sign-off and the project's own checks: the scan shift, the four-state runs, the
