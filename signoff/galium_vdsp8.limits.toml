@@ -87,3 +87,9 @@ min = 800
 [[goal]]
 figure = "bench_frame_set_cycles"
 max = 1400
+
+# OUTLINE
+# 3:2 outline at 52% starting utilization, fixed at the RTL freeze at THREADS = 8 (4835a31): 1,923.36 x 1,281.42 um
+[[goal]]
+figure = "die_area_um2"
+max = 2464700
