@@ -189,5 +189,7 @@ module cfg_port #(
   crossing_fields_stable: assert property (@(posedge clk) disable iff (!cfg_reset_n)
     !$past(cfg_reset_n && cross_request)
       || ($stable(cross_write) && $stable(cross_address) && $stable(cross_write_data)));
+  read_data_held_to_capture: assert property (@(posedge clk) disable iff (!cfg_reset_n)
+    !(state == WAIT_ACKNOWLEDGE && acknowledge_sync) || $stable(cross_read_data));
 
 endmodule

@@ -122,7 +122,7 @@ module core_regs #(
 
   clock_gate u_request_gate (
     .clk(clk),
-    .enable(state == IDLE && request_sync),
+    .enable(state == IDLE && request_sync && !cross_acknowledge),
     .test_enable(test_enable),
     .gated_clk(request_clk)
   );
@@ -463,7 +463,7 @@ module core_regs #(
       end else begin
         case (state)
           IDLE: begin
-            if (request_sync) begin
+            if (request_sync && !cross_acknowledge) begin
               state <= DECODE;
             end
           end
@@ -491,16 +491,22 @@ module core_regs #(
     end
   end
 
+  // A raised acknowledge is kept through a core reset until the request
+  // falls. The clk_cfg side may already hold it in its synchronizer and load
+  // cross_read_data two edges later, so the access is not run again after the
+  // reset and the word is not reloaded under it.
+  always_ff @(posedge clk) begin
+    if (finish && core_reset_n) begin
+      cross_acknowledge <= request_kept;
+    end else if (!request_sync) begin
+      cross_acknowledge <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      cross_acknowledge <= 1'b0;
       dropped <= 1'b0;
     end else begin
-      if (finish) begin
-        cross_acknowledge <= request_kept;
-      end else if (!request_sync) begin
-        cross_acknowledge <= 1'b0;
-      end
       if (state == IDLE || finish) begin
         dropped <= 1'b0;
       end else if (!request_sync) begin
@@ -575,8 +581,11 @@ module core_regs #(
       || ($stable(bank_req) && $stable(ops_pending) && $stable(request_address)));
   granted_once: assert property (@(posedge clk) disable iff (!core_reset_n)
     !$past(core_reset_n && bank_granted) || !bank_granted);
-  acknowledge_held: assert property (@(posedge clk) disable iff (!core_reset_n)
-    !$past(core_reset_n && cross_acknowledge && request_sync) || cross_acknowledge);
+  // Not disabled by the core reset, because the crossing spans it.
+  acknowledge_held: assert property (@(posedge clk)
+    !$past(cross_acknowledge && request_sync) || cross_acknowledge);
+  read_data_held: assert property (@(posedge clk)
+    !$past(cross_acknowledge) || $stable(cross_read_data));
   one_access_per_request: assert property (@(posedge clk) disable iff (!core_reset_n)
     {ops_grant, frame_grant, state1_grant, state0_grant, coef1_grant, coef0_grant} == 6'd0
       || (state == BANK_REQUEST && grant_seen == 6'd0));
