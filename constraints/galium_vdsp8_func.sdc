@@ -93,9 +93,10 @@ set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clo
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
 # From clk_core into clk_cfg the acknowledge, interrupt and core reset state
-# pass sync_2ff, and the read data is held until the acknowledge has been
-# synchronized. One clk_core period is far inside the two clk_cfg edges that
-# the read data has.
+# pass sync_2ff. The read data is loaded with the acknowledge's rise and held,
+# through a core reset too, until the synchronized request falls, which comes
+# only after clk_cfg has loaded cfg_rdata two edges after it first sampled the
+# acknowledge. One clk_core period is far inside those two clk_cfg edges.
 set_max_delay 7.30 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -75,4 +75,4 @@ reason = "held by the cfg side for the whole transfer and copied by the core onl
 [[crossing]]
 scheme = "qualified"
 from = ["cross_read_data"]
-reason = "loaded before the acknowledge rises and held until the cfg side has synchronized it"
+reason = "loaded with the acknowledge's rise and held, through a core reset too, until the synchronized request falls, which the cfg side lets happen only after it has loaded cfg_rdata"
