@@ -516,7 +516,8 @@ Resets
      - 4 ``clk_core`` cycles
      - Threads, pointers, accumulators, frame slots and output halves, stream
        and load FIFOs, the load descriptor, the core registers and counters,
-       the core side of the register handshake
+       the core side of the register handshake except a raised acknowledge,
+       which stays high until the request falls
    * - ``rst_cfg_n``
      - 3 ``clk_cfg`` cycles
      - ``cfg_ack``, ``cfg_rdata``, ``irq_frame_done`` and the
@@ -545,9 +546,14 @@ low until the core has left reset, so no port accepts a transfer while the
 logic behind it is in reset. An output frame that was being sent is cut off
 and is not sent again. The first beat on ``s_axis`` after a core reset starts
 a new frame, so the rest of a frame that was interrupted is discarded as an
-invalid frame. A register access to a core register or memory that is in
-progress or arrives during a core reset waits and is done once the core has
-left reset. Vector registers are not reset, so a program must write a register
+invalid frame. A register access to a core register or memory that arrives
+during a core reset, or that the core has not completed when the reset comes,
+waits and is done once the core has left reset, so a read returns the value
+after the reset. An access that the core has completed, with its acknowledge
+raised, is not done again: the acknowledge stays high through the reset until
+the request falls, a read returns the value from before the reset, and a write
+took effect before the reset, which then clears it. Either way a read returns
+one of the two values whole, and each access is done once. Vector registers are not reset, so a program must write a register
 before it reads it. The core reset is synchronized on assertion too, so every
 register of the core changes at a clock edge and no memory receives a partial
 write at a wrong address.
@@ -590,7 +596,8 @@ Where requests meet
        eleven ``clk_core`` cycles while no register access reads its bank.
        No memory ever receives two accesses in one cycle.
    * - Register access during a core reset
-     - Acknowledged after the core has left reset. ``clk_cfg`` registers
+     - Acknowledged after the core has left reset, unless the core had
+       completed it before the reset (see Resets). ``clk_cfg`` registers
        (0x0000, 0x0001) answer at once.
    * - A frame for a busy thread
      - Written into the band's other input slot if that is free, and run when

@@ -356,14 +356,19 @@ by a synchronized signal:
 
 The crossing is four-phase, like the port itself (design review S6). The core
 holds its acknowledge until the synchronized request has fallen, and only then
-returns to idle. The ``clk_cfg`` side starts a crossing only while the
+returns to idle. The acknowledge takes no reset and holds through a core
+reset too, because the ``clk_cfg`` side may already have sampled it and load
+the held read data two edges later. The core starts no access while it is
+high, so an access completed before a core reset is not done again after it.
+The ``clk_cfg`` side starts a crossing only while the
 synchronized acknowledge is low, and it holds ``cfg_ack`` until it has
 captured ``cfg_req`` low. A request that is still captured high after an
 access has ended is therefore never taken as a new one.
 
 The core reset passes a two-stage ``reset_sync`` (asynchronous assertion,
 synchronized release) and then one more register. Every core register except
-the three port handshake outputs takes that registered reset synchronously, so
+the three port handshake outputs, the register-port acknowledge and the held
+read data takes that registered reset synchronously, so
 that no SRAM input and nothing in its fan-in changes between clock edges. The
 SRAM samples its address up to 0.85 ns after the clock at the slow corner, and
 an asynchronous clear in that window could write a word at a mixed address
