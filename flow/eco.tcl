@@ -121,6 +121,118 @@ foreach corner {slow fast} {
 # differ by 1.54), and a branch at 0.27 ns was left at 0.30.
 buffer_slow_branches 0.20 100 clkbuf_eco
 
+# SLOW CLOCK NETS
+# A clock wire routed round a macro row sets its own edge, which the typical
+# corner slows by about 0.80 of the slow one, not by the tree's 0.65 (run 26:
+# 905 um of wire between buffers 346 um apart, 188.5 ps at slow and 150.9 ps
+# at typical, against 150). So 0.18 ns at slow is the bar for every clock
+# net. A buffer that drives a net over it steps up in size until the net is
+# under the bar or the buffer is the largest, and a net with one sink that is
+# still over it gets a repeater halfway along its routed wire, off the
+# macros. The port branches' delay buffers keep the sizes that aim their
+# arrival. Wires are redrawn to the new pins below.
+proc wire_point_at_half {net step keepouts} {
+  set samples {}
+  set length 0.0
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous {}
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+        $odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+      continue
+    }
+    if {$code == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+    } elseif {$code == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } else {
+      continue
+    }
+    if {[llength $previous]} {
+      lassign $previous x0 y0
+      lassign $point x1 y1
+      set span [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      for {set done 0} {$done < $span} {incr done $step} {
+        set fraction [expr {double($done) / $span}]
+        lappend samples [list [expr {$length + $done}] [expr {round($x0 + $fraction * ($x1 - $x0))}] \
+          [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+      }
+      set length [expr {$length + $span}]
+    }
+    set previous $point
+  }
+  set best {}
+  foreach sample $samples {
+    lassign $sample at x y
+    set blocked 0
+    foreach box $keepouts {
+      lassign $box left bottom right top
+      if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+        set blocked 1
+        break
+      }
+    }
+    if {$blocked} continue
+    set off [expr {abs($at - $length / 2.0)}]
+    if {![llength $best] || $off < [lindex $best 0]} {
+      set best [list $off $x $y]
+    }
+  }
+  return [list $length [lrange $best 1 2]]
+}
+
+set units [$block getDbUnitsPerMicron]
+set keepouts [lmap row [macro_rows] {
+  lassign $row left bottom right top
+  set margin [expr {10 * $units}]
+  list [expr {$left - $margin}] [expr {$bottom - $margin}] [expr {$right + $margin}] [expr {$top + $margin}]
+}]
+set stepped 0
+set repeated 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  if {$driver eq "NULL" || ![llength $sinks]} continue
+  if {[string match clkbuf_port_*_delay_* [$driver getName]]} continue
+  if {![regexp {^sg13g2_buf_(\d+)$} [[$driver getMaster] getName] -> size]} continue
+  set first_slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+  set slew $first_slew
+  set first_size $size
+  while {$slew > 0.18 && $size < 16} {
+    set size [expr {2 * $size}]
+    replace_cell [$driver getName] sg13g2_buf_$size
+    set slew [tcl::mathfunc::max {*}[lmap pin $sinks {get_property $pin slew_max}]]
+  }
+  if {$size != $first_size} {
+    puts [format "Clock driver: %s on %s from buf_%d to buf_%d, slowest edge %.3f to %.3f ns" \
+      [$driver getName] [$net getName] $first_size $size $first_slew $slew]
+    incr stepped
+  }
+  if {$slew <= 0.18 || [llength $sinks] != 1 || [$net getWire] eq "NULL"} continue
+  lassign [wire_point_at_half $net [expr {5 * $units}] $keepouts] length point
+  if {![llength $point]} {
+    error "ECO: clock net [$net getName] at $slew ns has no point off the macros"
+  }
+  lassign $point x y
+  incr repeated
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins $sinks \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name clock_repeater_$repeated -net_name clock_repeater_net_$repeated
+  puts [format "Clock repeater: %s at %.3f ns over %.0f um of wire, repeater at (%.1f, %.1f)" \
+    [$net getName] $slew [expr {$length / $units}] [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+puts "Slow clock nets: $stepped drivers resized, $repeated repeaters"
+
 # TIMING REPAIR
 # No repair_design here. New and changed nets have no wires in this session,
 # so it sized its fanout and long-wire buffers as buf_1, and once routed they
