@@ -235,8 +235,8 @@ The block handles each frame as follows.
   interrupt records the frame. Release 1.1 counts it in
   ``EVENT_FRAME_DISCARDED``, and release 1.0 records it nowhere. It never
   stops the stream.
-* A frame whose thread is disabled in ``THREAD_ENABLE`` when its first beat is
-  taken is handled in the same way.
+* A frame whose thread is disabled in ``THREAD_ENABLE`` when its first beat
+  leaves the head of the input FIFO is handled in the same way.
 * A frame whose TLAST comes on any beat other than the fourth is accepted and
   discarded through its TLAST beat. The slot that it had started to fill is
   used by the next frame of that band.
@@ -273,12 +273,12 @@ first writes ``LOAD_CONTROL`` with the bank, the first word and the word count.
 The block then raises ``ld_ready`` whenever it can take a beat, and a beat
 moves when ``ld_valid`` and ``ld_ready`` are both high at a rising edge of
 ``clk_core``. Each 64-bit word takes two beats, the low half (bits 31:0) first.
-Words follow from the first word upwards, ``2 x count`` beats in all. Each beat
-is written into the bank with the bit mask selecting its half, so no
-read-modify-write takes place. ``LOAD_STATUS`` shows the load busy until the
-last beat has been written into the bank. While no load is busy ``ld_ready`` is
-low and ``ld_valid`` is ignored. A write of ``LOAD_CONTROL`` during a busy load
-is ignored.
+Words follow from the first word upwards and wrap from word 255 to word 0 of
+the same bank, ``2 x count`` beats in all. Each beat is written into the bank
+with the bit mask selecting its half, so no read-modify-write takes place.
+``LOAD_STATUS`` shows the load busy until the last beat has been written into
+the bank. While no load is busy ``ld_ready`` is low and ``ld_valid`` is
+ignored. A write of ``LOAD_CONTROL`` during a busy load is ignored.
 
 Register port
 -------------
@@ -303,11 +303,19 @@ previous access has been seen low. Each handshake therefore performs its
 access exactly once.
 
 Inputs may change up to 20 ns after a ``clk_cfg`` edge. All of them are
-captured in ``clk_cfg`` registers at the pins. Requests to the registers at
-0x0000 and 0x0001 are answered in the ``clk_cfg`` domain. Every other request
-crosses into ``clk_core``. A crossing access takes about six ``clk_cfg``
-cycles, plus the wait for a memory slot where it reads a bank or touches the op
-list.
+captured in ``clk_cfg`` registers at the pins. Requests to addresses 0x0000 to
+0x00FF (``ID``, ``STATUS`` and addresses that read 0) are answered in the
+``clk_cfg`` domain, with ``cfg_ack`` at the first ``clk_cfg`` edge after the
+edge that captured ``cfg_req``. Every other request crosses into ``clk_core``.
+A crossing access raises ``cfg_ack`` at the fifth ``clk_cfg`` edge after the
+edge that captured ``cfg_req``, and a read of ``BANK_READ`` or an access to
+``OP_LIST`` at the sixth. A wait for a memory slot adds the edges that it
+takes, two at the longest wait that Where requests meet allows. These counts
+hold at the nominal clocks (7.30 and 40.69 ns) whatever the phase between
+them. A request synchronizer that resolves late adds one ``clk_core`` cycle,
+which the counts already allow for. An acknowledge synchronizer that resolves
+late adds one ``clk_cfg`` edge. That can happen only after a wait for a slot,
+since only then can the core's acknowledge change close to a ``clk_cfg`` edge.
 
 Register map
 ~~~~~~~~~~~~
@@ -335,7 +343,12 @@ writes and are acknowledged normally.
      - ``STATUS``
      - RO
      - 
-     - Bit 0: core in reset. Bit 1: level of ``irq_frame_done``
+     - Bit 0: core in reset. Bit 1: level of ``irq_frame_done``. After a
+       configuration reset alone, the access acknowledged at the earliest
+       edge (the fourth ``clk_cfg`` edge, the second with ``test_mode`` high)
+       reads bit 0 as 1 although the core is running, because the flag's
+       synchronizer leaves reset showing the core in reset. Later accesses
+       read the true state
    * - 0x0100
      - ``CONTROL``
      - WO
@@ -351,7 +364,8 @@ writes and are acknowledged normally.
      - ``FRAME_DONE``
      - RW1C
      - 0
-     - Bit ``t`` is set when thread ``t`` ends a frame. Writing 1 clears it
+     - Bit ``t`` is set when thread ``t`` ends a frame. Writing 1 clears it.
+       A frame end at the edge of a clearing write leaves its bit set
    * - 0x0103
      - ``IRQ_ENABLE``
      - RW
@@ -365,12 +379,12 @@ writes and are acknowledged normally.
      - Bits 1:0 bank (0 and 1 coefficient banks, 2 and 3 state banks), bits
        15:8 first word, bits 23:16 word count minus 1. A write starts a load.
        A write with bit 2 set starts no load and leaves the register as it
-       was, and bit 2 reads 0
+       was. Bits 7:2 and 31:24 read 0
    * - 0x0105
      - ``LOAD_STATUS``
      - RO
      - 0
-     - Bit 0 busy, bits 16:8 words not yet written
+     - Bit 0 busy, bits 16:8 words whose high half is not yet written
    * - 0x0106
      - ``PERF_READY_CYCLES``
      - RO
@@ -397,7 +411,9 @@ writes and are acknowledged normally.
      - RO
      - 0
      - Cycles in which an operation read a register-file row in the cycle that
-       row was written
+       row was written. A MAC reads both window registers and an ST its
+       source register, whatever the window offset or store destination. No
+       other operation reads a register
    * - 0x010B
      - ``EVENT_WAKE``
      - RO
@@ -499,9 +515,10 @@ Interrupt
 ~~~~~~~~~
 
 ``irq_frame_done`` is a level from a ``clk_cfg`` register. It follows
-``FRAME_DONE & IRQ_ENABLE`` through a two-flop synchronizer and a register, so
-it rises or falls three to four ``clk_cfg`` cycles after the core register
-changes.
+``FRAME_DONE & IRQ_ENABLE`` through a ``clk_core`` register, a two-flop
+synchronizer and a ``clk_cfg`` register, so it rises or falls at the third or
+fourth ``clk_cfg`` edge after the ``clk_core`` edge that follows the change of
+``FRAME_DONE`` or ``IRQ_ENABLE``.
 
 Resets
 ------
@@ -611,6 +628,8 @@ Where requests meet
    * - ``LOAD_CONTROL`` written during a busy load
      - Ignored.
    * - Load-port write to a region that a thread is using
-     - Both accesses take place in their own slots. The thread sees the old or
-       the new word, depending on the order of the slots. The host should load
-       a thread's regions while the thread is disabled.
+     - Both accesses take place in their own slots, and the two halves of a
+       word are written in separate slots. The thread sees each half old or
+       new, depending on the order of the slots, so it can read a new low half
+       with an old high half. The host should load a thread's regions while
+       the thread is disabled.

@@ -59,6 +59,9 @@ Thread state
      - 4 x 40
      - Wraps modulo 2^40, 0 after a core reset
 
+Lane or element ``j`` of a 64-bit word is bits ``16j+15:16j``, in vector
+registers, coefficient and state words and stream words alike.
+
 ``CP``, ``WP``, ``SP`` and ``HP`` keep their values from one frame to the next
 and are 0 after a core reset. The vector registers are not reset. The widths of
 ``SP``, ``HP`` and ``PC`` follow the regions of the interface specification's
@@ -110,7 +113,8 @@ ignored, and opcodes that are not listed issue as no-operations.
      - LD
      - 27:26 ``rd``, 25:24 source
      - Source 0 state word ``SP`` (then ``SP`` + 1), 1 input word ``IW`` (then
-       ``IW`` + 1), 2 coefficient word ``CP[7:2]``, 3 nothing
+       ``IW`` + 1), 2 coefficient word ``CP[7:2]``, 3 nothing (``v[rd]``
+       keeps its value)
    * - 0x5
      - CPY
      - 27:23 count - 1
@@ -267,16 +271,17 @@ band's write slot and counts the frame when its TLAST word has been written
 output half that it will write next has been sent, and the thread is enabled.
 EOF frees the input slot and queues the output half for the stream output,
 which frees the half after its fourth beat has been accepted (design review
-R6).
+R6). A band's valid frames fill its input slots alternately, and its output
+frames its halves alternately, from slot 0 and half 0 after a core reset.
 
 A frame whose band is disabled or has no thread is discarded as a whole, so it
 never holds the input stream. Bands 8 to 15 (``THREADS`` to 15) have no thread,
 so ``m_axis_tuser[3]`` is always 0. The stream input takes such a frame's beats
 at the usual rate and drops them from its FIFO up to and including the TLAST
-beat, without a frame-buffer write. The choice is made at the frame's first
-beat, so a change of ``THREAD_ENABLE`` takes effect at a frame boundary. A
-frame whose TLAST is not on its fourth beat is discarded, which also covers the
-rest of a frame cut by a core reset.
+beat, without a frame-buffer write. The choice is made when the frame's first
+beat leaves the head of the input FIFO, so a change of ``THREAD_ENABLE`` takes
+effect at a frame boundary. A frame whose TLAST is not on its fourth beat is
+discarded, which also covers the rest of a frame cut by a core reset.
 
 Each discarded frame is counted in ``EVENT_FRAME_DISCARDED`` (0x010C),
 whatever made it invalid. Release 1.1 added the count, and release 1.0
