@@ -614,8 +614,8 @@ Where requests meet
        No memory ever receives two accesses in one cycle.
    * - Register access during a core reset
      - Acknowledged after the core has left reset, unless the core had
-       completed it before the reset (see Resets). ``clk_cfg`` registers
-       (0x0000, 0x0001) answer at once.
+       completed it before the reset (see Resets). Addresses 0x0000 to 0x00FF
+       are answered in ``clk_cfg`` at once.
    * - A frame for a busy thread
      - Written into the band's other input slot if that is free, and run when
        the current frame ends. With both slots full the stream stalls.
