@@ -46,6 +46,8 @@ module galium_vdsp_tb;
   localparam int CFG_TIMEOUT = 4000;     // clk_cfg cycles for one register access
   localparam int CORE_RESET_CYCLES = 4;
   localparam int CFG_RESET_CYCLES = 3;
+  localparam int RESET_READ_BOUND = 16;  // clk_cfg cycles from cfg_req to cfg_ack of a read that meets a core reset
+  localparam int RETURN_CYCLES = 6;      // clk_core cycles after cfg_ack rises by which the falling request has returned
   localparam int WAKE_BOUND = 64;        // clk_core cycles from TLAST acceptance to wake-up, paced sets only
   localparam int ISSUE_SPACING = 5;
   localparam int LOAD_SETTLE = 32;       // a load beat this many cycles old has been written
@@ -156,6 +158,9 @@ module galium_vdsp_tb;
   end
 
   always @(posedge clk_core) cycle <= cycle + 1;
+
+  real cfg_edge_ns;  // last rising edge of clk_cfg
+  always @(posedge clk_cfg) cfg_edge_ns = $realtime;
 
   always @(posedge clk_core) begin
     if (watchdog_cycles != 0 && cycle > watchdog_cycles)
@@ -2051,6 +2056,96 @@ module galium_vdsp_tb;
     check_state_banks();
   endtask
 
+  // A core reset of the minimum length in one clk_core cycle of a THREAD_ENABLE read in each
+  // pass. Cycle 0 holds the clk_cfg edge that captures cfg_req, and the passes go on until the
+  // reset comes RETURN_CYCLES after cfg_ack rose. No frame is queued, so no enabled thread runs.
+  task automatic core_reset_read_sweep();
+    logic [31:0] mask;
+    logic [31:0] pattern;
+    int offset;
+    int old_reads = 0;
+    int reset_reads = 0;
+    real sweep_start_ns = $realtime;
+    mask = 32'((64'(1) << threads) - 1);
+    pattern = 32'h55 & mask;
+
+    offset = 0;
+    forever begin
+      logic [31:0] data;
+      bit aborted;
+      real capture_ns;
+      real assert_ns;
+      real release_ns;
+      real ack_ns;
+      string what;
+      what = $sformatf("read of THREAD_ENABLE with a core reset in clk_core cycle %0d of the crossing", offset);
+      if (real'(offset) * core_period_ns > real'(RESET_READ_BOUND) * CFG_PERIOD_NS)
+        fail($sformatf("%s: the reset has not yet come after cfg_ack", what));
+      reg_write(REG_THREAD_ENABLE, pattern);
+
+      fork
+        cfg_transfer(1'b0, REG_THREAD_ENABLE, '0, data, aborted);
+
+        // acknowledge within its bound
+        begin
+          int waited = 0;
+          @(posedge cfg_req);
+          do begin
+            @(posedge clk_cfg);
+            #0.1;
+            if (++waited > RESET_READ_BOUND)
+              fail($sformatf("%s: cfg_ack not raised within %0d clk_cfg cycles", what, RESET_READ_BOUND));
+          end while (!cfg_ack);
+          ack_ns = $realtime - 0.1;
+        end
+
+        // reset in the chosen cycle
+        begin
+          @(posedge cfg_req);
+          capture_ns = cfg_edge_ns + CFG_PERIOD_NS;
+          // Stop one edge before the cycle that holds the capture edge, because core_reset waits
+          // for an edge before it asserts the reset.
+          @(posedge clk_core);
+          while ($realtime + 2.0 * core_period_ns <= capture_ns) @(posedge clk_core);
+          repeat (offset) @(posedge clk_core);
+          fork
+            core_reset(CORE_RESET_CYCLES);
+            begin
+              @(negedge rst_core_n);
+              assert_ns = $realtime;
+              @(posedge rst_core_n);
+              release_ns = $realtime;
+            end
+          join
+        end
+      join
+
+      if (aborted) fail($sformatf("%s: cut by a cfg reset", what));
+      $display("read sweep cycle %0d: reset %0.3f to %0.3f ns, capture %0.3f ns, cfg_ack %0.3f ns, THREAD_ENABLE 0x%08h",
+               offset, assert_ns, release_ns, capture_ns, ack_ns, data);
+      if (data !== pattern && data !== 32'd0)
+        fail($sformatf("%s: 0x%08h, neither 0x%08h written before the reset nor the reset value 0",
+                       what, data, pattern));
+      if (assert_ns < capture_ns && data !== 32'd0)
+        fail($sformatf("%s: 0x%08h, although the reset came before cfg_req was captured", what, data));
+      if (ack_ns < release_ns && data !== pattern)
+        fail($sformatf("%s: 0x%08h, although cfg_ack rose before the reset ended", what, data));
+      if (data === pattern) old_reads++;
+      else reset_reads++;
+      reg_expect(REG_THREAD_ENABLE, 32'd0, $sformatf("THREAD_ENABLE after the core reset in cycle %0d", offset));
+
+      if (assert_ns > ack_ns + real'(RETURN_CYCLES) * core_period_ns) break;
+      offset++;
+    end
+
+    // port still takes writes and reads
+    reg_write(REG_THREAD_ENABLE, ~pattern);
+    reg_expect(REG_THREAD_ENABLE, ~pattern & mask, "THREAD_ENABLE after the read sweep");
+    reg_write(REG_THREAD_ENABLE, 32'd0);
+    $display("%0d core resets across a THREAD_ENABLE read: %0d read 0x%08h, %0d read 0, %0.3f ns",
+             offset + 1, old_reads, pattern, reset_reads, $realtime - sweep_start_ns);
+  endtask
+
   // Core reset alone in mid-traffic, then the whole case again
   task automatic test_reset_core();
     int per_set;
@@ -2152,6 +2247,8 @@ module galium_vdsp_tb;
       end
     join
     wait_core_out_of_reset();
+
+    core_reset_read_sweep();
 
     // two beats of a frame, a core reset, then the rest of the frame
     band = $urandom_range(threads - 1);
