@@ -130,11 +130,14 @@ CLOCK_SPEF_slow = slow_1p08V_125C
 CLOCK_SPEF_fast = fast_1p32V_m40C
 CLOCK_SPEF_typical = typ_1p20V_25C
 OWN = build/own
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, after a
+# change that moves them.
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	signoff run signoff/galium_vdsp8.toml --out $(SIGNOFF_FULL) || status=1; \
+	signoff run signoff/galium_vdsp8.toml --out $(SIGNOFF_FULL) $(SIGNOFF_ARGS) || status=1; \
 	scripts/scan_shift_sim --work $(OWN)/scan $(ECO_RESULTS)/6_final.v || status=1; \
 	scripts/xprop_sim --work $(OWN)/xprop $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/6_final.v || status=1; \
 	scripts/check_targets --synthesized $(RESULTS)/1_synth.odb --floorplan $(RESULTS)/2_floorplan.odb \
@@ -159,7 +162,11 @@ SIGNOFF_OUT = build/signoff
 CI_FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: ci function model-test cases-check
-ci: model-test cases-check function ci-flow early
+# The function checks and the flow through placement share no files, so they
+# run side by side and CI takes about as long as the longer of the two.
+ci:
+	$(MAKE) -j4 --output-sync=target model-test cases-check function ci-flow
+	$(MAKE) early
 
 function:
 	signoff run signoff/galium_vdsp8.toml --only $(CI_FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function
