@@ -7,10 +7,10 @@ eight hardware threads (``THREADS`` = 8), one per band, on a 137 MHz core
 clock, and it is configured by the host through a register port on the
 24.576 MHz configuration clock. The chip places one instance of it.
 
-The block is not signed off yet. Its outline below is the one that its trial
-synthesis gave (run 26), fixed at its RTL freeze. Its clock arrival, power
-and drop figures come from run 26's sign-off run. Its views have not been
-written and read back yet. Where this note gives a figure of an earlier
+The block is signed off (run 29). Its outline below is the one that its
+trial synthesis gave (run 26), fixed at its RTL freeze. Its clock arrival,
+power and drop figures come from run 29's sign-off run. Its views have not
+been written and read back yet. Where this note gives a figure of an earlier
 release, it names the release.
 
 The block and its views
@@ -190,7 +190,7 @@ The chip drops its own grid onto these straps:
 * The limit on static drop, 3% per rail, is shared between the chip and the
   block, because their drops add. The chip's grid must keep its drop at the
   straps within what the block leaves. The block's own drop measured from
-  its straps was 0.065% on VDD and 0.058% on VSS in run 26.
+  its straps was 0.096% on VDD and 0.046% on VSS in run 29.
 
 TopMetal2
 ---------
@@ -248,7 +248,7 @@ of each clock. Each port interface (``s_axis``, ``m_axis``, ``ld`` and
 sign-off holds every port register within 0.5 ns of it (specification, Clock
 tree). The chip's clock must be balanced to the
 block's port registers, not to the Liberty models' clock-tree latency, which
-covers all registers. In run 26, with sign-off's parasitics and no derates,
+covers all registers. In run 29, with sign-off's parasitics and no derates,
 the port registers' mean arrival was:
 
 .. list-table::
@@ -262,33 +262,33 @@ the port registers' mean arrival was:
    * - All flip-flops
      - ``clk_core``
      - 7,592
-     - 2.458
-     - 1.090
+     - 2.576
+     - 1.145
    * - ``s_axis``
      - ``clk_core``
      - 71
-     - 2.531
-     - 1.108
+     - 2.610
+     - 1.152
    * - ``m_axis``
      - ``clk_core``
      - 83
-     - 2.465
-     - 1.086
+     - 2.581
+     - 1.147
    * - ``ld``
      - ``clk_core``
      - 34
-     - 2.498
-     - 1.105
+     - 2.602
+     - 1.144
    * - All flip-flops
      - ``clk_cfg``
      - 144
-     - 0.660
-     - 0.284
+     - 0.667
+     - 0.289
    * - ``cfg``/``irq``
      - ``clk_cfg``
      - 84
-     - 0.703
-     - 0.301
+     - 0.715
+     - 0.312
 
 Power by mode of use
 --------------------
@@ -298,7 +298,7 @@ typical corner (1.20 V, 25 C), averaged over the whole run, and the project's
 own estimate for the parts of the run (the same netlist, activity and SPEF).
 The block is held to 24.0 mW over the whole run.
 
-.. list-table:: Power of run 26, typical corner
+.. list-table:: Power of run 29, typical corner
    :header-rows: 1
 
    * - Part of the run
@@ -306,15 +306,15 @@ The block is held to 24.0 mW over the whole run.
      - Power (mW)
    * - Whole run (sign-off)
      - 636,054
-     - 18.82
+     - 18.81
    * - Idle part (own estimate)
      - 609,029
-     - 16.95
+     - 16.94
    * - Three frame sets of eight bands (own estimate)
      - 27,025
-     - 62.60
+     - 62.53
 
-The free-running part of the ``clk_core`` tree (387 buffers) draws 11.2 mW
+The free-running part of the ``clk_core`` tree (389 buffers) draws 11.3 mW
 of the whole run's 18.8 mW.
 
 A hearing aid's core idles far longer between frame sets than the workload
@@ -409,7 +409,7 @@ gates take ``scan_en`` as their test enable.
    * - Chains
      - Ports
      - Clock
-     - Length (run 26)
+     - Length (run 29)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
@@ -420,7 +420,7 @@ gates take ``scan_en`` as their test enable.
      - 144 flip-flops
 
 The 7,736 scan flip-flops are stitched at placement, and the lengths above
-are those of the trial placement. No chain mixes the clocks, so no lockup
+are those of the final netlist. No chain mixes the clocks, so no lockup
 latch is needed. In scan shift
 ``scan_en`` and ``test_mode`` are 1, both clocks run at 25 MHz, and the tester
 drives the scan inputs and strobes the scan outputs within 10 ns of the edge.
@@ -518,4 +518,5 @@ Known limits
 * Clock branches whose leaf buffers lie on both sides of the state banks are
   routed round the banks. The clock-tree stage does not see that detour in
   its estimate, so the ECO stage splits those branches on the routed
-  database.
+  database, and a clock net with one sink that is still over 0.18 ns at the
+  slow corner gets a repeater halfway along its routed wire (one in run 29).

@@ -410,6 +410,18 @@ A dash marks a figure that the run did not reach.
      - -
      - not recorded
      - not recorded
+   * - 29
+     - ``galium_vdsp8``: register-port repair (65f3625) laid out again at
+       the frozen outline from an empty build folder; ECO repeater on a
+       slow clock net
+     - GDS and sign-off (PASS)
+     - +0.062
+     - 0
+     - 2,366
+     - 0
+     - 0
+     - 1,018,702
+     - 46,390
 
 The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
@@ -450,14 +462,16 @@ Records
 - ``bench8.rst``: the testbench at eight threads, its new checks, the
   surviving mutants, and the bench on release 1.2's RTL.
 - ``run26_derivative.rst``: the derivative's trial and first full pass.
+- ``run29_register_port.rst``: the register-port repair laid out again at
+  the frozen outline, and the ECO's repeater on a slow clock net.
 
-``layout.png`` and ``density.png`` show run 27's final layout of
+``layout.png`` and ``density.png`` show run 29's final layout of
 ``galium_vdsp8`` (cells coloured by unit with the 149 clock gates marked in
 black, and cell area over free area in 20 um bins), made by
 ``runs/layout_images.py`` with ``make run-images``.
 ``layout_discard.png`` shows release 1.1 with the ECO's cells marked in
 black, made at release 1.1's commit fae965a.
 ``signoff.csv`` holds the figures written by ``signoff run --record``: the
-derivative's (``galium_vdsp8``) from run 26, and those of the retired
+derivative's (``galium_vdsp8``) from run 29, and those of the retired
 six-thread releases, release 1.2's (``galium_vdsp``) from run 23 and release
 1.1's (``galium_vdsp-discard``) from run 16.

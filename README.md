@@ -12,59 +12,60 @@ RTL at six threads.
 
 ## Targets and results
 
-The figures come from run 26, the derivative's trial and first full pass to GDS and sign-off
-(run record "Run 26: trial and first full pass of galium_vdsp8"), unless the row says otherwise.
+The figures come from run 29, the layout of the register-port repair from an empty build folder
+at the frozen outline (run record "Run 29: the register-port repair, laid out again from the
+frozen outline"), unless the row says otherwise.
 
-| Item | Target | `galium_vdsp8`, run 26 |
+| Item | Target | `galium_vdsp8`, run 29 |
 |---|---|---|
-| Power, whole workload run | at most 24.0 mW | 18.82 mW (sign-off, typical corner) |
-| Power, frame-set window and idle | reported | 62.60 and 16.95 mW (own estimate) |
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.123 ns |
-| Hold, slow and fast | 50 ps uncertainty | +0.062 ns (fast) |
+| Power, whole workload run | at most 24.0 mW | 18.81 mW (sign-off, typical corner) |
+| Power, frame-set window and idle | reported | 62.53 and 16.94 mW (own estimate) |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.062 ns |
+| Hold, slow and fast | 50 ps uncertainty | +0.002 ns (fast) |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 |
 | Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 |
-| Starting utilization | 52% | 51.99%, die 1,923.36 x 1,281.42 um |
-| Placed cells | about 31,000 | 40,115 after placement, 46,890 at sign-off; 38,347 synthesized |
-| Hold buffers | under 8% of cell area | 4.34% |
+| Starting utilization | 52% | 51.99%, die 1,923.36 x 1,281.42 um (2,464,632 um2, goal at most 2,464,700) |
+| Placed cells | about 31,000 | 46,390 at sign-off; 38,276 synthesized |
+| Hold buffers | under 8% of cell area | 3.80% |
 | Port budgets | 2.9, 3.65 and 20 ns | met in both modes at every corner |
-| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | 0.251 ns (slow) |
-| Clock slew at every tree pin | 150 ps typical, 230 ps slow | 150.9 and 193.3 ps, one pin over (listed in signoff/pending) |
-| Static IR drop | 3% per rail | 0.065% VDD, 0.058% VSS |
-| Register-file read | one cycle with write-through | worst read setup +0.336 ns (select, port 0) |
+| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | 0.229 ns (slow) |
+| Clock slew at every tree pin | 150 ps typical, 230 ps slow | 112.7 and 157.9 ps |
+| Static IR drop | 3% per rail | 0.096% VDD, 0.046% VSS |
+| Register-file read | one cycle with write-through | worst read setup +0.101 ns (select, port 0) |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design |
 | Line and branch coverage | 90% each | 100% and 100% |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 
 ## Status
 
-**`galium_vdsp8` is not signed off.** Run 26 took it from its first synthesis to GDS in a
-development build folder. Its sign-off run passed 29 checks and failed only the record check,
-because no figures of the derivative had been recorded yet. They are now recorded from that run.
-The project's scan shift, four-state, targets and register-file scripts passed, and the
-clock-tree script failed on one repeater input at 150.9 ps at the typical corner. The trial
-placement met timing with ideal clocks (+0.03 ns), so no RTL change was called for.
+**`galium_vdsp8` is signed off.** Run 29 laid out the register-port repair (commit 65f3625)
+from an empty build folder at the frozen outline, at 8 threads in 3 h 04 min, and `make signoff
+SIGNOFF_ARGS=--record` on it gave SIGNOFF PASS with 29 checks passed. The record check was not
+applicable in that run, because the run wrote its figures to runs/signoff.csv instead of
+comparing them. The repair and the new layout had moved them from run 26's (setup +0.123 to
++0.062 ns, hold +0.062 to +0.002 ns, 46,890 to 46,390 placed cells), and the run record lists
+them. The project's scan shift, four-state, targets, register-file, clock-tree and power scripts
+passed on its final database, and signoff/pending is empty.
 
-Run 27 rebuilt the freeze commit from an empty build folder in 2 h 58 min. Its sign-off also
-failed only the record check, as that commit holds no recorded figures, at +0.071 ns setup,
-+0.059 ns hold and 18.82 mW, with the same clock-slew miss. Compared by hand, its main figures
-lie within the record check's 2% of run 26's recorded ones, but the check itself was not run on
-it. Two clean builds of that commit at eight threads (runs 27 and 28) gave byte-identical
-databases through the clock-tree stage, after the fix that the run record "Runs 23 and 24: two
-clean builds that differ" gives for release 1.2's unrepeatable runs.
+Run 29 was built in the development checkout, not in a clean clone. Every stage's inputs are
+those of the final commit, because only the testbench, documents and Makefile changed after its
+stages ran, and the sign-off run used the final testbench. The hold margin is thin: +0.002 ns at
+the fast corner, at state bank 0's data inputs. The ECO stage's new step for slow clock nets put
+one repeater on a clock wire of 1,045 um round the state banks (0.249 ns at slow), which removed
+the clock-slew miss that runs 26 and 27 had.
 
 ### RTL freeze
 
-The derivative's RTL is frozen at commit 4835a31 (RTL unchanged since d4dab3d), with `THREADS`
-= 8. Synthesis gives 38,347 cells and 730,022 um2 of standard cells, with 515,391 um2 of SRAMs.
-At 52% in a 3:2 die that makes a core of 1,903.20 x 1,258.74 um and a die of 1,923.36 x
-1,281.42 um (2,464,632 um2), which the flow now keeps. The specification's Floorplan section
-derives it. The outline joins the locked limits as a die-area goal, and closure to SIGNOFF PASS
-follows it.
+The derivative's RTL froze at commit 4835a31 with `THREADS` = 8, at 38,347 synthesized cells,
+730,022 um2 of standard cells and 515,391 um2 of SRAMs. At 52% in a 3:2 die that made a core of
+1,903.20 x 1,258.74 um and a die of 1,923.36 x 1,281.42 um (2,464,632 um2), which the flow keeps
+and the locked limits hold as a die-area goal. The specification's Floorplan section derives it.
+The register-port repair (commit 65f3625) is the one RTL change since the freeze, and run 29
+laid it out again at the same outline.
 
-Its 40,115 placed cells are 29% over the requirement's size of about 31,000 placed cells, against
-17% for the six-thread freeze (36,239 in run 15). The specification's Size section gives the
-parts. Known weaknesses that do not fail a check, three surviving mutants among them, are listed
-in the integration notes, Known limits.
+Its 46,390 placed cells are 50% over the requirement's size of about 31,000 placed cells. The
+specification's Size section gives the parts. Known weaknesses that do not fail a check, three
+surviving mutants among them, are listed in the integration notes, Known limits.
 
 ## Earlier releases
 
@@ -96,15 +97,16 @@ The test command, run by CI, is:
 It runs the model's self-test, checks that the committed test cases are what the generator
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through placement, checks the floorplan, and runs the sign-off command's early
-check on the placed database. On the derivative it passed in 23.0 minutes at eight threads, on a
-clean clone of commit 8b71f52 with an empty HOME. The sign-off command's function checks take
-12 of them and the flow through placement most of the rest, so CI is over its 20-minute aim.
+check on the placed database. The function checks and the flow run side by side. It passed in
+19.0 minutes at eight threads on a clean clone of commit 51afaae with an empty HOME, while a
+sign-off run shared the machine.
 
 `make signoff` builds the design to GDS, its ECO stage on the routed database included, and then
 runs the whole sign-off and the project's own checks: the scan shift, the four-state runs, the
 targets, the register-file report (build/own/regfile_report.rst), the clock tree (slew at every
-tree pin, build/own/clock_tree.rst) and the frame-set window's power (build/own/power/). `make
-views` writes the hand-off views into build/views/ (GDS, abstract LEF, Liberty at the slow and
+tree pin, build/own/clock_tree.rst) and the frame-set window's power (build/own/power/). After a
+change that moves the recorded figures, `make signoff SIGNOFF_ARGS=--record` writes them to
+runs/signoff.csv. `make views` writes the hand-off views into build/views/ (GDS, abstract LEF, Liberty at the slow and
 fast corners, the netlist with and without supply pins, SPEF at both corners and the SDC of both
 modes), and `make check-views` reads them back against the layout and flat timing and routes
 every LEF pin in a test die. The integration notes give what each view holds and what the timing
