@@ -9,8 +9,8 @@ clock, and it is configured by the host through a register port on the
 
 The block is signed off (run 29). Its outline below is the one that its
 trial synthesis gave (run 26), fixed at its RTL freeze. Its clock arrival,
-power and drop figures come from run 29's sign-off run. Its views have not
-been written and read back yet. Where this note gives a figure of an earlier
+power and drop figures come from run 29's sign-off run, and its views were
+written from run 29's final database and read back by ``make check-views``. Where this note gives a figure of an earlier
 release, it names the release.
 
 The block and its views

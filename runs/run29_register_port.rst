@@ -146,6 +146,13 @@ hold +0.161 ns, with 271,128 um2 of layout against the freeze estimate of
 estimate gave 18.79 mW over the whole run, 16.94 mW idle and 62.53 mW in
 the frame-set window.
 
+``make views check-views`` then wrote the hand-off views from the final
+database and read them back (6 min at 4 threads). Every check passed: the
+LEF against the database and the GDS, all 284 pins routed from the die edge
+in a test die with 0 violations, and the Liberty models within 20 ps of flat
+timing on every port arc at both corners (at most 6.5 ps, at
+``scan_out[8]``'s clock-to-output).
+
 Not done
 --------
 

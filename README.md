@@ -45,7 +45,10 @@ applicable in that run, because the run wrote its figures to runs/signoff.csv in
 comparing them. The repair and the new layout had moved them from run 26's (setup +0.123 to
 +0.062 ns, hold +0.062 to +0.002 ns, 46,890 to 46,390 placed cells), and the run record lists
 them. The project's scan shift, four-state, targets, register-file, clock-tree and power scripts
-passed on its final database, and signoff/pending is empty.
+passed on its final database, and signoff/pending is empty. `make views` wrote the hand-off
+views from that database, and `make check-views` read them back and passed (LEF and GDS against
+the layout, every pin routed in a test die, the Liberty models within 20 ps of flat timing on
+every port arc at both corners).
 
 Run 29 was built in the development checkout, not in a clean clone. Every stage's inputs are
 those of the final commit, because only the testbench, documents and Makefile changed after its
