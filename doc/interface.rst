@@ -309,7 +309,8 @@ captured in ``clk_cfg`` registers at the pins. Requests to addresses 0x0000 to
 edge that captured ``cfg_req``. Every other request crosses into ``clk_core``.
 A crossing access raises ``cfg_ack`` at the fifth ``clk_cfg`` edge after the
 edge that captured ``cfg_req``, and a read of ``BANK_READ`` or an access to
-``OP_LIST`` at the sixth. A wait for a memory slot adds the edges that it
+``OP_LIST`` at the sixth (one edge later for a request captured at the
+earliest edge after a configuration reset). A wait for a memory slot adds the edges that it
 takes, two at the longest wait that Where requests meet allows. These counts
 hold at the nominal clocks (7.30 and 40.69 ns) whatever the phase between
 them. A request synchronizer that resolves late adds one ``clk_core`` cycle,
