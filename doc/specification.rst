@@ -833,7 +833,7 @@ The macros keep release 1.2's arrangement, and the floorplan stage places
 them by query from the core's edges. Each keeps R0 or MX, and each one's pin
 edge faces open logic.
 
-.. list-table:: Macro placement of run 26, lower-left corners in die coordinates
+.. list-table:: Macro placement, lower-left corners in die coordinates
    :header-rows: 1
 
    * - Macro
@@ -854,7 +854,7 @@ edge faces open logic.
    * - State bank 0
      - ``u_state_bank0``
      - MX
-     - 569.28, 398.50
+     - 569.28, 400.68
      - north
    * - State bank 1
      - ``u_state_bank1``
@@ -874,17 +874,28 @@ edge faces open logic.
 
 * Coefficient banks 0 and 1 sit in the north-west and north-east corners,
   pins facing south onto the datapath.
-* State banks 0 and 1 stand back to back, centred, with their lower edge
-  150 um above the south macros (149.60 um on the row grid). This leaves
+* State banks 0 and 1 stand one above the other, centred, with their lower
+  edge 150 um above the south macros (149.60 um on the row grid). Their top
+  edges face each other 2.18 um apart, as derived below. This leaves
   corridors of (W - 784.48) / 2 on either side, 559.36 um, and a datapath
-  band of H - 625.12 between the state pair and the coefficient banks,
-  633.62 um (631.84 um between the macro edges on the row grid). At six
-  threads these were 526.96 and 592.04 um (design review R9).
+  band of 629.66 um between the state pair and the coefficient banks. At six
+  threads, with the state banks abutting, these were 526.96 and 592.04 um
+  (design review R9).
 * The frame buffer and the op list sit in the south-west and south-east
   corners with their pins facing up. The stream and load pins use the south
   edge between them, W - 1,201.12 wide, 702.08 um, of which 662.08 um lie
   between their halos.
 * Halos are 40 um on a macro's pin edge and 20 um elsewhere.
+
+The SRAMs draw NWell and Metal4 up to their top edge, and Metal2 to 0.025 um
+from it. Two macros that face each other with that edge must therefore stand
+apart by the widest of the kit's spacing rules for those layers, NW.b1
+(1.80 um of PWell between NWell regions), since M2.b (0.21 um) and Mn.f
+(0.60 um for wide metal) ask less. State bank 0 therefore stands 1.80 um above bank 1, rounded up
+to the row grid, which gives 2.18 um. Every other pair of macros is at least
+149.60 um apart. The floorplan check in CI holds every pair to 1.80 um,
+because sign-off's DRC counts no marker that lies between two of the kit's
+macros.
 
 The pins of each edge are spread evenly between the halos of the SRAMs at its
 ends, at the largest multiple of the track pitch (0.48 um on Metal2, 0.42 um

@@ -76,8 +76,8 @@ proc ::buffer_slow_branches {limit reach prefix} {
   return $added
 }
 
-# Macro rows as boxes in database units: abutting macros merge into one, so
-# that a stack of banks counts as one obstacle.
+# Macro rows as boxes in database units: macros less than a side halo apart
+# merge into one, so that a stack of banks counts as one obstacle.
 proc ::macro_rows {} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -88,7 +88,7 @@ proc ::macro_rows {} {
       lappend rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
-  set touch $units
+  set touch [expr {20 * $units}]
   set merged 1
   while {$merged} {
     set merged 0

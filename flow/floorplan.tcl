@@ -38,10 +38,16 @@ set state_x [snap [expr {($core_x0 + $core_x1 - $wide_width) / 2.0}] $core_x0 $s
 set state_y [snap [expr {$core_y0 + $wide_height + $south_band}] $core_y0 $row_height]
 set ops_x [snap [expr {$core_x1 - $narrow_width}] $core_x0 $site_width]
 
+# The SRAMs draw NWell up to their top edge, and the two state banks face each
+# other with that edge, so bank 0 stands the kit's NW.b1 spacing (1.80 um)
+# above bank 1, rounded up to the row grid.
+set macro_gap 1.80
+set state_upper_y [expr {$core_y0 + ceil(($state_y + $wide_height + $macro_gap - $core_y0) / $row_height - 1e-6) * $row_height}]
+
 set macro_plan [list \
   u_coef_bank0 $wide R0 $west_x $north_y \
   u_coef_bank1 $wide R0 $east_x $north_y \
-  u_state_bank0 $wide MX $state_x [expr {$state_y + $wide_height}] \
+  u_state_bank0 $wide MX $state_x $state_upper_y \
   u_state_bank1 $wide R0 $state_x $state_y \
   u_frame_buffer $wide MX $west_x $core_y0 \
   u_op_store $narrow MX $ops_x $core_y0]

@@ -44,8 +44,8 @@ puts "Clock fanout: $added buffers added"
 # address paths and takes time from the read data's capture. The chain in
 # front of each SRAM clock pin is taken out, and the pin keeps the arrival of
 # its place in the tree.
-# Two SRAMs can share the net at the chain's end (the state banks, which
-# stand back to back, in run 26), so the chain starts at a net whose sinks
+# Two SRAMs can share the net at the chain's end (the state banks, one above
+# the other, in run 26), so the chain starts at a net whose sinks
 # are all SRAM clock pins. One bank's own chain then has to go first, so the
 # pins are searched again until nothing is removed.
 set removed 0

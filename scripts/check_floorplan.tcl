@@ -95,6 +95,7 @@ foreach inst [$block getInsts] {
 check {[llength $macros] == 6} "six macros placed ([llength $macros])"
 
 set row [expr {3.78 * $dbu}]
+set macro_gap [expr {round(1.80 * $dbu)}]
 set site [expr {0.48 * $dbu}]
 set unit_macros [dict create]
 foreach {unit orientation place} $plan {
@@ -115,6 +116,8 @@ foreach {unit orientation place} $plan {
   check {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} \
     "$name lies inside the core"
   check {[$box xMin] % 5 == 0 && [$box yMin] % 5 == 0} "$name is on the manufacturing grid"
+  check {([$box yMin] - [$core yMin]) % round($row) == 0} [format "%s stands on the row grid (lower edge %.2f um)" \
+    $name [microns [$box yMin]]]
   switch $place {
     north_west { set kept [expr {[$box xMin] - [$core xMin] < $site && [$core yMax] - [$box yMax] < $row}] }
     north_east { set kept [expr {[$core xMax] - [$box xMax] < $site && [$core yMax] - [$box yMax] < $row}] }
@@ -127,18 +130,23 @@ foreach {unit orientation place} $plan {
 if {[dict exists $unit_macros u_state_bank0] && [dict exists $unit_macros u_state_bank1]} {
   set upper [dict get $unit_macros u_state_bank0]
   set lower [dict get $unit_macros u_state_bank1]
-  check {[[$upper getBBox] yMin] == [[$lower getBBox] yMax] && [[$upper getBBox] xMin] == [[$lower getBBox] xMin]} \
-    "state banks stand back to back, bank 0 above bank 1"
+  set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+  check {$gap >= $macro_gap && $gap < $macro_gap + $row && [[$upper getBBox] xMin] == [[$lower getBBox] xMin]} [format \
+    "state bank 0 stands above bank 1, the NW.b1 spacing apart on the row grid (%.2f um)" [microns $gap]]
 } else {
-  check 0 "state banks stand back to back, bank 0 above bank 1 (a bank has no macro)"
+  check 0 "state bank 0 stands above bank 1 (a bank has no macro)"
 }
+
+# The SRAMs draw NWell and Metal4 up to their edges. The kit's NW.b1 spacing
+# (1.80 um) is the widest of its rules for the layers there.
 foreach first $macros {
   foreach second $macros {
     if {[$first getId] >= [$second getId]} continue
     set a [$first getBBox]
     set b [$second getBBox]
-    set overlap [expr {min([$a xMax], [$b xMax]) > max([$a xMin], [$b xMin]) && min([$a yMax], [$b yMax]) > max([$a yMin], [$b yMin])}]
-    check {!$overlap} "[$first getName] and [$second getName] do not overlap"
+    set apart [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax], [$b yMin] - [$a yMax], [$a yMin] - [$b yMax])}]
+    check {$apart >= $macro_gap} [format "%s and %s stand at least 1.80 um apart (%.2f um)" \
+      [$first getName] [$second getName] [microns $apart]]
   }
 }
 

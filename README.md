@@ -38,24 +38,15 @@ frozen outline"), unless the row says otherwise.
 
 ## Status
 
-**`galium_vdsp8` is signed off.** Run 29 laid out the register-port repair (commit 65f3625)
-from an empty build folder at the frozen outline, at 8 threads in 3 h 04 min, and `make signoff
-SIGNOFF_ARGS=--record` on it gave SIGNOFF PASS with 29 checks passed. The record check was not
-applicable in that run, because the run wrote its figures to runs/signoff.csv instead of
-comparing them. The repair and the new layout had moved them from run 26's (setup +0.123 to
-+0.062 ns, hold +0.062 to +0.002 ns, 46,890 to 46,390 placed cells), and the run record lists
-them. The project's scan shift, four-state, targets, register-file, clock-tree and power scripts
-passed on its final database, and signoff/pending is empty. `make views` wrote the hand-off
-views from that database, and `make check-views` read them back and passed (LEF and GDS against
-the layout, every pin routed in a test die, the Liberty models within 20 ps of flat timing on
-every port arc at both corners).
+**`galium_vdsp8` is not signed off.** The table's figures are run 29's, whose state banks abutted
+and broke the kit's M2.b and NW.b1 spacing along their shared edge. The floorplan now stands
+state bank 0 2.18 um above bank 1 (the specification, Floorplan), and no `make signoff` from a
+clean checkout has passed on that layout yet.
 
-Run 29 was built in the development checkout, not in a clean clone. Every stage's inputs are
-those of the final commit, because only the testbench, documents and Makefile changed after its
-stages ran, and the sign-off run used the final testbench. The hold margin is thin: +0.002 ns at
-the fast corner, at state bank 0's data inputs. The ECO stage's new step for slow clock nets put
-one repeater on a clock wire of 1,045 um round the state banks (0.249 ns at slow), which removed
-the clock-slew miss that runs 26 and 27 had.
+Sign-off's drc counts no marker that lies between two of the kit's macros, so a spacing fault
+between macros cannot fail it. signoff/pending lists that as a `tool:` row, and the floorplan
+check (`make check-floorplan`, part of `make ci`) stands in: it fails unless every pair of macros
+stands at least 1.80 um apart.
 
 ### RTL freeze
 
