@@ -7,11 +7,13 @@ eight hardware threads (``THREADS`` = 8), one per band, on a 137 MHz core
 clock, and it is configured by the host through a register port on the
 24.576 MHz configuration clock. The chip places one instance of it.
 
-The block is signed off (run 29). Its outline below is the one that its
-trial synthesis gave (run 26), fixed at its RTL freeze. Its clock arrival,
-power and drop figures come from run 29's sign-off run, and its views were
-written from run 29's final database and read back by ``make check-views``. Where this note gives a figure of an earlier
-release, it names the release.
+The block is not signed off. Its clock arrival, power and drop figures come
+from run 29's sign-off run, whose state banks abutted, and its views were
+written from run 29's final database and read back by ``make check-views``.
+The floorplan now stands the state banks 2.18 um apart, and that layout has
+not passed sign-off yet. The outline below is the one that its trial
+synthesis gave (run 26), fixed at its RTL freeze. Where this note gives a
+figure of an earlier release, it names the release.
 
 The block and its views
 -----------------------
