@@ -575,6 +575,27 @@ proc ::port_arrivals {iterms} {
 # registers comes closest to the targets at the slow and fast corners, in
 # the worse of the two. Only masters change, so the loaded (extracted)
 # parasitics stay valid. Returns the buffers resized.
+# Slowest edge at the delay buffers' inputs and at the sinks they drive.
+proc ::port_delay_slew {delays} {
+  set slowest 0.0
+  foreach buffer $delays {
+    set pins [list [get_pins [$buffer getName]/A]]
+    foreach iterm [[[$buffer findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    foreach pin $pins {
+      set slowest [expr {max($slowest, [get_property $pin slew_max])}]
+    }
+  }
+  return $slowest
+}
+
+# A small buffer in front of a large one on a long wire can aim the arrival
+# well and still miss the clock slew limit (run 30: buf_1 into buf_16, 327 ps
+# at slow). A choice over the 0.18 ns bar of the slow clock nets is taken only
+# when every choice is over it.
 proc ::size_port_delays {delays clocks targets} {
   lassign $targets slow_target fast_target
   set masters {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1}
@@ -590,7 +611,7 @@ proc ::size_port_delays {delays clocks targets} {
     set choices $longer
   }
   set best {}
-  set best_cost 1e9
+  set best_key {2 1e9}
   foreach choice $choices {
     foreach buffer $delays master $choice {
       if {[[$buffer getMaster] getName] ne $master} {
@@ -599,13 +620,15 @@ proc ::size_port_delays {delays clocks targets} {
     }
     lassign [port_arrivals $clocks] slow fast
     set cost [expr {max(abs($slow - $slow_target), abs($fast - $fast_target))}]
+    set slew [port_delay_slew $delays]
+    set key [list [expr {$slew > 0.18}] $cost]
     if {$choice eq $first} {
-      set first_arrivals [list $slow $fast]
+      set first_arrivals [list $slow $fast $slew]
     }
-    if {$cost < $best_cost} {
+    if {[lindex $key 0] < [lindex $best_key 0] || [lindex $key 0] == [lindex $best_key 0] && $cost < [lindex $best_key 1]} {
       set best $choice
-      set best_cost $cost
-      set best_arrivals [list $slow $fast]
+      set best_key $key
+      set best_arrivals [list $slow $fast $slew]
     }
   }
   set resized {}
@@ -617,7 +640,7 @@ proc ::size_port_delays {delays clocks targets} {
       lappend resized $buffer
     }
   }
-  puts [format "Clock: %s from %s (%.3f ns slow, %.3f fast) to %s (%.3f, %.3f), for %.3f and %.3f" \
+  puts [format "Clock: %s from %s (%.3f ns slow, %.3f fast, edge %.3f) to %s (%.3f, %.3f, %.3f), for %.3f and %.3f" \
     [[lindex $delays 0] getName] [join $first] {*}$first_arrivals [join $best] {*}$best_arrivals \
     $slow_target $fast_target]
   return $resized
