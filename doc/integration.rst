@@ -8,10 +8,10 @@ clock, and it is configured by the host through a register port on the
 24.576 MHz configuration clock. The chip places one instance of it.
 
 The block is not signed off. Its clock arrival, power and drop figures come
-from run 29's sign-off run, whose state banks abutted, and its views were
-written from run 29's final database and read back by ``make check-views``.
-The floorplan now stands the state banks 2.18 um apart, and that layout has
-not passed sign-off yet. The outline below is the one that its trial
+from run 30's sign-off run, and its views were written from run 30's final
+database and read back by ``make check-views``. In that run the project's
+clock-tree script found the s_axis port branch over the clock slew limit
+(Known limits). The outline below is the one that its trial
 synthesis gave (run 26), fixed at its RTL freeze. Where this note gives a
 figure of an earlier release, it names the release.
 
@@ -192,7 +192,7 @@ The chip drops its own grid onto these straps:
 * The limit on static drop, 3% per rail, is shared between the chip and the
   block, because their drops add. The chip's grid must keep its drop at the
   straps within what the block leaves. The block's own drop measured from
-  its straps was 0.096% on VDD and 0.046% on VSS in run 29.
+  its straps was 0.084% on VDD and 0.052% on VSS in run 30.
 
 TopMetal2
 ---------
@@ -250,7 +250,7 @@ of each clock. Each port interface (``s_axis``, ``m_axis``, ``ld`` and
 sign-off holds every port register within 0.5 ns of it (specification, Clock
 tree). The chip's clock must be balanced to the
 block's port registers, not to the Liberty models' clock-tree latency, which
-covers all registers. In run 29, with sign-off's parasitics and no derates,
+covers all registers. In run 30, with sign-off's parasitics and no derates,
 the port registers' mean arrival was:
 
 .. list-table::
@@ -264,33 +264,33 @@ the port registers' mean arrival was:
    * - All flip-flops
      - ``clk_core``
      - 7,592
-     - 2.576
-     - 1.145
+     - 2.613
+     - 1.161
    * - ``s_axis``
      - ``clk_core``
      - 71
-     - 2.610
-     - 1.152
+     - 2.767
+     - 1.188
    * - ``m_axis``
      - ``clk_core``
      - 83
-     - 2.581
-     - 1.147
+     - 2.598
+     - 1.179
    * - ``ld``
      - ``clk_core``
      - 34
-     - 2.602
-     - 1.144
+     - 2.611
+     - 1.162
    * - All flip-flops
      - ``clk_cfg``
      - 144
-     - 0.667
+     - 0.665
      - 0.289
    * - ``cfg``/``irq``
      - ``clk_cfg``
      - 84
-     - 0.715
-     - 0.312
+     - 0.704
+     - 0.306
 
 Power by mode of use
 --------------------
@@ -300,7 +300,7 @@ typical corner (1.20 V, 25 C), averaged over the whole run, and the project's
 own estimate for the parts of the run (the same netlist, activity and SPEF).
 The block is held to 24.0 mW over the whole run.
 
-.. list-table:: Power of run 29, typical corner
+.. list-table:: Power of run 30, typical corner
    :header-rows: 1
 
    * - Part of the run
@@ -308,16 +308,16 @@ The block is held to 24.0 mW over the whole run.
      - Power (mW)
    * - Whole run (sign-off)
      - 636,054
-     - 18.81
+     - 18.96
    * - Idle part (own estimate)
      - 609,029
-     - 16.94
+     - 17.11
    * - Three frame sets of eight bands (own estimate)
      - 27,025
-     - 62.53
+     - 62.33
 
-The free-running part of the ``clk_core`` tree (389 buffers) draws 11.3 mW
-of the whole run's 18.8 mW.
+The free-running part of the ``clk_core`` tree (405 buffers) draws 11.7 mW
+of the whole run's 18.9 mW (own estimate).
 
 A hearing aid's core idles far longer between frame sets than the workload
 does, so the idle figure sets the block's share of the battery. Release 1.2,
@@ -411,7 +411,7 @@ gates take ``scan_en`` as their test enable.
    * - Chains
      - Ports
      - Clock
-     - Length (run 29)
+     - Length (run 30)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
@@ -521,4 +521,9 @@ Known limits
   routed round the banks. The clock-tree stage does not see that detour in
   its estimate, so the ECO stage splits those branches on the routed
   database, and a clock net with one sink that is still over 0.18 ns at the
-  slow corner gets a repeater halfway along its routed wire (one in run 29).
+  slow corner gets a repeater halfway along its routed wire (one in run 30).
+* In run 30 the net between the s_axis port branch's two delay buffers
+  had 202.3 ps of slew at typical and 327.1 ps at slow, against 150 and
+  230, because the ECO stage sized them buf_16 behind buf_1. The s_axis
+  registers arrive 0.154 ns after the mean at slow. The sizing now keeps
+  those nets under 0.18 ns at slow, but that flow has not been laid out.

@@ -422,6 +422,17 @@ A dash marks a figure that the run did not reach.
      - 0
      - 1,018,702
      - 46,390
+   * - 30
+     - ``galium_vdsp8``: state banks 2.18 um apart; ``make signoff`` on a
+       clean clone of 69b6b2c
+     - GDS and sign-off (PASS; own clock-tree script FAIL)
+     - +0.237
+     - 0
+     - 2,360
+     - 0
+     - 0
+     - 1,019,720
+     - 46,358
 
 The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
@@ -464,14 +475,16 @@ Records
 - ``run26_derivative.rst``: the derivative's trial and first full pass.
 - ``run29_register_port.rst``: the register-port repair laid out again at
   the frozen outline, and the ECO's repeater on a slow clock net.
+- ``run30_spaced_banks.rst``: the state banks spaced by the kit's NW.b1
+  rule, the clean-clone sign-off run, and the port branch's clock-slew miss.
 
-``layout.png`` and ``density.png`` show run 29's final layout of
+``layout.png`` and ``density.png`` show run 30's final layout of
 ``galium_vdsp8`` (cells coloured by unit with the 149 clock gates marked in
 black, and cell area over free area in 20 um bins), made by
 ``runs/layout_images.py`` with ``make run-images``.
 ``layout_discard.png`` shows release 1.1 with the ECO's cells marked in
 black, made at release 1.1's commit fae965a.
 ``signoff.csv`` holds the figures written by ``signoff run --record``: the
-derivative's (``galium_vdsp8``) from run 29, and those of the retired
+derivative's (``galium_vdsp8``) from run 30, and those of the retired
 six-thread releases, release 1.2's (``galium_vdsp``) from run 23 and release
 1.1's (``galium_vdsp-discard``) from run 16.

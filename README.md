@@ -12,41 +12,48 @@ RTL at six threads.
 
 ## Targets and results
 
-The figures come from run 29, the layout of the register-port repair from an empty build folder
-at the frozen outline (run record "Run 29: the register-port repair, laid out again from the
-frozen outline"), unless the row says otherwise.
+The figures come from run 30, `make signoff` on a clean clone of commit 69b6b2c with an empty
+build folder (run record "Run 30: the state banks spaced apart, signed off from a clean clone"),
+unless the row says otherwise.
 
-| Item | Target | `galium_vdsp8`, run 29 |
+| Item | Target | `galium_vdsp8`, run 30 |
 |---|---|---|
-| Power, whole workload run | at most 24.0 mW | 18.81 mW (sign-off, typical corner) |
-| Power, frame-set window and idle | reported | 62.53 and 16.94 mW (own estimate) |
-| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.062 ns |
-| Hold, slow and fast | 50 ps uncertainty | +0.002 ns (fast) |
+| Power, whole workload run | at most 24.0 mW | 18.96 mW (sign-off, typical corner) |
+| Power, frame-set window and idle | reported | 62.33 and 17.11 mW (own estimate) |
+| clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.237 ns |
+| Hold, slow and fast | 50 ps uncertainty | +0.058 ns (fast) |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 |
 | Frame set, 8 bands x 32 taps | at most 1,400 cycles | 1,175 |
 | Starting utilization | 52% | 51.99%, die 1,923.36 x 1,281.42 um (2,464,632 um2, goal at most 2,464,700) |
-| Placed cells | about 31,000 | 46,390 at sign-off; 38,276 synthesized |
+| Placed cells | about 31,000 | 46,358 at sign-off; 38,276 synthesized |
 | Hold buffers | under 8% of cell area | 3.80% |
 | Port budgets | 2.9, 3.65 and 20 ns | met in both modes at every corner |
-| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | 0.229 ns (slow) |
-| Clock slew at every tree pin | 150 ps typical, 230 ps slow | 112.7 and 157.9 ps |
-| Static IR drop | 3% per rail | 0.096% VDD, 0.046% VSS |
-| Register-file read | one cycle with write-through | worst read setup +0.101 ns (select, port 0) |
+| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | 0.194 ns (slow) |
+| Clock slew at every tree pin | 150 ps typical, 230 ps slow | 202.3 and 327.1 ps, over at 2 pins of the s_axis port branch (miss, signoff/pending) |
+| Static IR drop | 3% per rail | 0.084% VDD, 0.052% VSS |
+| Register-file read | one cycle with write-through | worst read setup +0.677 ns (select, port 0) |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design |
 | Line and branch coverage | 90% each | 100% and 100% |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 
 ## Status
 
-**`galium_vdsp8` is not signed off.** The table's figures are run 29's, whose state banks abutted
-and broke the kit's M2.b and NW.b1 spacing along their shared edge. The floorplan now stands
-state bank 0 2.18 um above bank 1 (the specification, Floorplan), and no `make signoff` from a
-clean checkout has passed on that layout yet.
+**`galium_vdsp8` is not signed off.** Run 30 cloned commit 69b6b2c into an empty checkout with an
+empty build folder and ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` there. The flow took
+3 h 16 min to GDS, and the sign-off command gave SIGNOFF PASS with 29 checks passed and frozen,
+rebuilt, levels, faults and record not applicable (the run wrote its figures to runs/signoff.csv
+instead of comparing them). The scan shift, four-state, targets, register-file and power scripts
+passed. The clock-tree script failed: the net between the s_axis port branch's two delay buffers
+has 202.3 ps of slew at typical and 327.1 ps at slow, against 150 and 230, because the ECO stage
+sized them buf_16 behind buf_1 to aim the branch's arrival. Commit 64700ee makes that sizing
+keep every clock net under 0.18 ns at slow. It changes a tree-stage input, and the flow with it
+has not been laid out yet. signoff/pending lists the miss. `make views` and `make check-views`
+ran on run 30's final database, which is the best routed database.
 
-Sign-off's drc counts no marker that lies between two of the kit's macros, so a spacing fault
-between macros cannot fail it. signoff/pending lists that as a `tool:` row, and the floorplan
-check (`make check-floorplan`, part of `make ci`) stands in: it fails unless every pair of macros
-stands at least 1.80 um apart.
+The state banks stand 2.18 um apart (the specification, Floorplan). Sign-off's drc counts no
+marker that lies between two of the kit's macros, so a spacing fault between macros cannot fail
+it. signoff/pending lists that as a `tool:` row, and the floorplan check (`make check-floorplan`,
+part of `make ci`) stands in: it fails unless every pair of macros stands at least 1.80 um apart.
 
 ### RTL freeze
 
@@ -54,10 +61,10 @@ The derivative's RTL froze at commit 4835a31 with `THREADS` = 8, at 38,347 synth
 730,022 um2 of standard cells and 515,391 um2 of SRAMs. At 52% in a 3:2 die that made a core of
 1,903.20 x 1,258.74 um and a die of 1,923.36 x 1,281.42 um (2,464,632 um2), which the flow keeps
 and the locked limits hold as a die-area goal. The specification's Floorplan section derives it.
-The register-port repair (commit 65f3625) is the one RTL change since the freeze, and run 29
-laid it out again at the same outline.
+The register-port repair (commit 65f3625) is the one RTL change since the freeze, and runs 29
+and 30 laid it out again at the same outline.
 
-Its 46,390 placed cells are 50% over the requirement's size of about 31,000 placed cells. The
+Its 46,358 placed cells are 50% over the requirement's size of about 31,000 placed cells. The
 specification's Size section gives the parts. Known weaknesses that do not fail a check, three
 surviving mutants among them, are listed in the integration notes, Known limits.
 
