@@ -151,6 +151,10 @@ worst read setup +0.677 ns (select, port 0), its worst hold +0.146 ns
 power estimate gave 18.94 mW over the whole run, 62.33 mW in the frame-set
 window and 17.11 mW idle.
 
+``make views`` and ``make check-views`` ran on run 30's final database at
+four threads after sign-off and passed (``VIEWS CHECK PASS``): 284 of 284
+pins routed in the test die, 0 violations.
+
 Clock-tree miss
 ---------------
 

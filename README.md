@@ -48,7 +48,7 @@ has 202.3 ps of slew at typical and 327.1 ps at slow, against 150 and 230, becau
 sized them buf_16 behind buf_1 to aim the branch's arrival. Commit 64700ee makes that sizing
 keep every clock net under 0.18 ns at slow. It changes a tree-stage input, and the flow with it
 has not been laid out yet. signoff/pending lists the miss. `make views` and `make check-views`
-ran on run 30's final database, which is the best routed database.
+ran on run 30's final database, the best routed database, and passed.
 
 The state banks stand 2.18 um apart (the specification, Floorplan). Sign-off's drc counts no
 marker that lies between two of the kit's macros, so a spacing fault between macros cannot fail
@@ -99,7 +99,7 @@ It runs the model's self-test, checks that the committed test cases are what the
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through placement, checks the floorplan, and runs the sign-off command's early
 check on the placed database. The function checks and the flow run side by side. It passed in
-19.0 minutes at eight threads on a clean clone of commit 51afaae with an empty HOME, while a
+18.5 minutes at four threads on a clean clone of commit 69b6b2c with an empty HOME, while a
 sign-off run shared the machine.
 
 `make signoff` builds the design to GDS, its ECO stage on the routed database included, and then
