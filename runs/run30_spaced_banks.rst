@@ -130,8 +130,8 @@ but ``wells.lyrdb`` lists 516 NW.b1 markers, strips 1.66 um wide and
 (y = 325.16 to 398.50 and 400.68 to 474.02 um). Run 29's 258 NW.b1 markers
 lay along the same edge. The kit's deck with the switches of that run
 (tables nwell and nbulay, deep mode) gave none on run 30's GDS itself
-(``6_final.gds``, 388 s) and none on the SRAM pair alone, 2.18 um or 0 um
-apart. The markers therefore come from the copy of the layout that sign-off
+(``6_final.gds``, 388 s), none on run 29's GDS with the abutting banks
+(392 s), and none on the SRAM pair alone, 2.18 um or 0 um apart. The markers therefore come from the copy of the layout that sign-off
 checks, whose kit macros are not kept as cells, and why that copy gives
 them was not looked into.
 
