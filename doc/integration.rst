@@ -515,6 +515,14 @@ Known limits
   the meantime clears none of them. With free slots ahead it is counted
   within 63 ``clk_core`` edges, a bound derived from the frame buffer's
   arbitration, which the ``discard`` run exercises only with short waits.
+* The kit's SRAM layouts draw Metal1 pin shapes off the 0.005 um grid, and
+  the kit's KLayout deck flags them as ``metal1_pin_Offgrid``: 1,024
+  markers in a lone 256x64 instance and 512 in a lone 256x32 one, in R0 and
+  in MX alike. On run 30's GDS the deck (deep mode, every table but density
+  and the extra rules) gave 5,632 markers, exactly those of the six macros,
+  and no other. Sign-off's drc keeps the kit's macros as black boxes, so it
+  does not count them. A chip-level run of the kit's deck will report them
+  unless it treats the SRAMs the same way.
 * A core register access repeated across the register port's crossing is
   guarded only by an RTL assertion, as the design review's case S6 records.
 * Clock branches whose leaf buffers lie on both sides of the state banks are

@@ -40,8 +40,9 @@ Two SRAMs alone, one in R0 and one in MX above it with 2.18 um between
 their top edges, went through the kit's KLayout deck flat, with every table
 but density (``run_drc.py --run_mode=flat --no_density``, 27 minutes). It
 gave no M2.b and no NW.b1 marker. It gave 2,048 ``metal1_pin_Offgrid``
-markers, all inside the mirrored instance, which were not looked into
-further.
+markers, 1,024 inside each instance. One instance alone, in R0 or in MX,
+gives the same 1,024, so they belong to the kit's SRAM layout (the
+integration notes, Known limits).
 
 Run
 ---
