@@ -7,11 +7,9 @@ eight hardware threads (``THREADS`` = 8), one per band, on a 137 MHz core
 clock, and it is configured by the host through a register port on the
 24.576 MHz configuration clock. The chip places one instance of it.
 
-The block is not signed off. Its clock arrival, power and drop figures come
-from run 30's sign-off run, and its views were written from run 30's final
-database and read back by ``make check-views``. In that run the project's
-clock-tree script found the s_axis port branch over the clock slew limit
-(Known limits). The outline below is the one that its trial
+The block is signed off (run 31). Its clock arrival, power and drop figures
+come from run 31's sign-off run, and its views were written from run 31's
+final database and read back by ``make check-views``. The outline below is the one that its trial
 synthesis gave (run 26), fixed at its RTL freeze. Where this note gives a
 figure of an earlier release, it names the release.
 
@@ -192,7 +190,7 @@ The chip drops its own grid onto these straps:
 * The limit on static drop, 3% per rail, is shared between the chip and the
   block, because their drops add. The chip's grid must keep its drop at the
   straps within what the block leaves. The block's own drop measured from
-  its straps was 0.084% on VDD and 0.052% on VSS in run 30.
+  its straps was 0.084% on VDD and 0.052% on VSS in run 31.
 
 TopMetal2
 ---------
@@ -250,7 +248,7 @@ of each clock. Each port interface (``s_axis``, ``m_axis``, ``ld`` and
 sign-off holds every port register within 0.5 ns of it (specification, Clock
 tree). The chip's clock must be balanced to the
 block's port registers, not to the Liberty models' clock-tree latency, which
-covers all registers. In run 30, with sign-off's parasitics and no derates,
+covers all registers. In run 31, with sign-off's parasitics and no derates,
 the port registers' mean arrival was:
 
 .. list-table::
@@ -264,13 +262,13 @@ the port registers' mean arrival was:
    * - All flip-flops
      - ``clk_core``
      - 7,592
-     - 2.613
+     - 2.612
      - 1.161
    * - ``s_axis``
      - ``clk_core``
      - 71
-     - 2.767
-     - 1.188
+     - 2.618
+     - 1.143
    * - ``m_axis``
      - ``clk_core``
      - 83
@@ -300,7 +298,7 @@ typical corner (1.20 V, 25 C), averaged over the whole run, and the project's
 own estimate for the parts of the run (the same netlist, activity and SPEF).
 The block is held to 24.0 mW over the whole run.
 
-.. list-table:: Power of run 30, typical corner
+.. list-table:: Power of run 31, typical corner
    :header-rows: 1
 
    * - Part of the run
@@ -308,13 +306,13 @@ The block is held to 24.0 mW over the whole run.
      - Power (mW)
    * - Whole run (sign-off)
      - 636,054
-     - 18.96
+     - 18.93
    * - Idle part (own estimate)
      - 609,029
-     - 17.11
+     - 17.08
    * - Three frame sets of eight bands (own estimate)
      - 27,025
-     - 62.33
+     - 62.31
 
 The free-running part of the ``clk_core`` tree (405 buffers) draws 11.7 mW
 of the whole run's 18.9 mW (own estimate).
@@ -411,7 +409,7 @@ gates take ``scan_en`` as their test enable.
    * - Chains
      - Ports
      - Clock
-     - Length (run 30)
+     - Length (run 31)
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``clk_core``
@@ -515,23 +513,19 @@ Known limits
   the meantime clears none of them. With free slots ahead it is counted
   within 63 ``clk_core`` edges, a bound derived from the frame buffer's
   arbitration, which the ``discard`` run exercises only with short waits.
-* The kit's SRAM layouts draw Metal1 pin shapes off the 0.005 um grid, and
-  the kit's KLayout deck flags them as ``metal1_pin_Offgrid``: 1,024
-  markers in a lone 256x64 instance and 512 in a lone 256x32 one, in R0 and
-  in MX alike. On run 30's GDS the deck (deep mode, every table but density
-  and the extra rules) gave 5,632 markers, exactly those of the six macros,
-  and no other. Sign-off's drc keeps the kit's macros as black boxes, so it
-  does not count them. A chip-level run of the kit's deck will report them
-  unless it treats the SRAMs the same way.
+* The kit's SRAM layouts draw Metal1 pin shapes off the 5 nm grid, and the
+  kit's KLayout deck flags them as ``metal1_pin_Offgrid``: 1,024 markers in
+  a lone 256x64 instance and 512 in a lone 256x32 one, in R0 and in MX
+  alike. On run 31's GDS the deck (deep mode, every table but density) gave
+  5,632 markers, exactly those of the six macros, and no other, and so did
+  its extra rules on run 30's GDS, which has the same macro placement.
+  Sign-off's drc keeps the kit's macros as black boxes, so it does not count
+  them. A chip-level run of the kit's deck will report them unless it treats
+  the SRAMs the same way.
 * A core register access repeated across the register port's crossing is
   guarded only by an RTL assertion, as the design review's case S6 records.
 * Clock branches whose leaf buffers lie on both sides of the state banks are
   routed round the banks. The clock-tree stage does not see that detour in
   its estimate, so the ECO stage splits those branches on the routed
   database, and a clock net with one sink that is still over 0.18 ns at the
-  slow corner gets a repeater halfway along its routed wire (one in run 30).
-* In run 30 the net between the s_axis port branch's two delay buffers
-  had 202.3 ps of slew at typical and 327.1 ps at slow, against 150 and
-  230, because the ECO stage sized them buf_16 behind buf_1. The s_axis
-  registers arrive 0.154 ns after the mean at slow. The sizing now keeps
-  those nets under 0.18 ns at slow, but that flow has not been laid out.
+  slow corner gets a repeater halfway along its routed wire (one in run 31).

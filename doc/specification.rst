@@ -474,8 +474,8 @@ buffers stay on the free tree, and run 25 drew 17.59 mW over the run at
 sign-off, 16.3 mW idle and 56.6 mW in the frame sets, against 67.8 mW for
 release 1.1 (own estimate on the same SPEF). Those are release 1.2's
 six-thread figures. The derivative keeps the same gates and is held to the
-same 24.0 mW over its own ``workload`` run, which has eight bands. Run 30
-drew 18.96 mW over that run at sign-off, 17.11 mW idle and 62.33 mW in the
+same 24.0 mW over its own ``workload`` run, which has eight bands. Run 31
+drew 18.93 mW over that run at sign-off, 17.08 mW idle and 62.31 mW in the
 frame sets (own estimate on the same SPEF).
 
 Clock tree
@@ -791,8 +791,8 @@ antenna diodes.
      - 38,347
      - 730,022
 
-After the clock tree, repair and the ECO stage, run 30's final database
-holds 46,358 placed cells and 1,019,720 um2 of cell area. Sign-off's own
+After the clock tree, repair and the ECO stage, run 31's final database
+holds 46,358 placed cells and 1,019,689 um2 of cell area. Sign-off's own
 count, which leaves buffers and ties aside, is 32,111 logic cells.
 
 Floorplan

@@ -433,6 +433,17 @@ A dash marks a figure that the run did not reach.
      - 0
      - 1,019,720
      - 46,358
+   * - 31
+     - ``galium_vdsp8``: port-branch delay sizing under the clock slew bar;
+       ``make signoff`` on a clean clone of 9e98786
+     - GDS and sign-off (PASS, every own script PASS)
+     - +0.237
+     - 0
+     - 2,360
+     - 0
+     - 0
+     - 1,019,689
+     - 46,358
 
 The WNS and TNS of runs 12 to 17 and of the ECO runs are sign-off's, at the
 slow corner with extracted parasitics at maximum RC. Runs 13a to 13c start
@@ -477,14 +488,16 @@ Records
   the frozen outline, and the ECO's repeater on a slow clock net.
 - ``run30_spaced_banks.rst``: the state banks spaced by the kit's NW.b1
   rule, the clean-clone sign-off run, and the port branch's clock-slew miss.
+- ``run31_clean_signoff.rst``: the port-branch sizing fix laid out from a
+  clean clone and signed off, and the kit's deck on the GDS itself.
 
-``layout.png`` and ``density.png`` show run 30's final layout of
+``layout.png`` and ``density.png`` show run 31's final layout of
 ``galium_vdsp8`` (cells coloured by unit with the 149 clock gates marked in
 black, and cell area over free area in 20 um bins), made by
 ``runs/layout_images.py`` with ``make run-images``.
 ``layout_discard.png`` shows release 1.1 with the ECO's cells marked in
 black, made at release 1.1's commit fae965a.
 ``signoff.csv`` holds the figures written by ``signoff run --record``: the
-derivative's (``galium_vdsp8``) from run 30, and those of the retired
+derivative's (``galium_vdsp8``) from run 31, and those of the retired
 six-thread releases, release 1.2's (``galium_vdsp``) from run 23 and release
 1.1's (``galium_vdsp-discard``) from run 16.

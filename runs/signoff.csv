@@ -31,16 +31,16 @@ galium_vdsp-discard,timed_endpoints,28392
 galium_vdsp-discard,wire_length_um,3.47527e+06
 galium_vdsp8,bench_frame_set_cycles,1175
 galium_vdsp8,bench_issue_permille,999
-galium_vdsp8,cell_area_um2,1.01972e+06
+galium_vdsp8,cell_area_um2,1.01969e+06
 galium_vdsp8,core_area_um2,2.39563e+06
 galium_vdsp8,die_area_um2,2.46463e+06
 galium_vdsp8,excepted_endpoints,5278
 galium_vdsp8,exceptions,16
-galium_vdsp8,hold_slack_ns,0.058298
+galium_vdsp8,hold_slack_ns,0.058303
 galium_vdsp8,max_delays_ns,7.3
 galium_vdsp8,period_ns,7.3
-galium_vdsp8,power_mw,18.9578
-galium_vdsp8,setup_slack_ns,0.236573
+galium_vdsp8,power_mw,18.9338
+galium_vdsp8,setup_slack_ns,0.237159
 galium_vdsp8,synth_cells,38270
 galium_vdsp8,timed_endpoints,33048
-galium_vdsp8,wire_length_um,4.16764e+06
+galium_vdsp8,wire_length_um,4.16745e+06

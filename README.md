@@ -12,14 +12,14 @@ RTL at six threads.
 
 ## Targets and results
 
-The figures come from run 30, `make signoff` on a clean clone of commit 69b6b2c with an empty
-build folder (run record "Run 30: the state banks spaced apart, signed off from a clean clone"),
-unless the row says otherwise.
+The figures come from run 31, `make signoff` on a clean clone of commit 9e98786 with an empty
+build folder (run record "Run 31: the port-branch sizing kept under the clock slew bar, signed
+off from a clean clone"), unless the row says otherwise.
 
-| Item | Target | `galium_vdsp8`, run 30 |
+| Item | Target | `galium_vdsp8`, run 31 |
 |---|---|---|
-| Power, whole workload run | at most 24.0 mW | 18.96 mW (sign-off, typical corner) |
-| Power, frame-set window and idle | reported | 62.33 and 17.11 mW (own estimate) |
+| Power, whole workload run | at most 24.0 mW | 18.93 mW (sign-off, typical corner) |
+| Power, frame-set window and idle | reported | 62.31 and 17.08 mW (own estimate) |
 | clk_core setup, slow corner | 7.30 ns, 5% OCV, 220 ps | +0.237 ns |
 | Hold, slow and fast | 50 ps uncertainty | +0.058 ns (fast) |
 | Issue rate, six or more threads ready | at least 800 per mille | 999 |
@@ -28,32 +28,30 @@ unless the row says otherwise.
 | Placed cells | about 31,000 | 46,358 at sign-off; 38,276 synthesized |
 | Hold buffers | under 8% of cell area | 3.80% |
 | Port budgets | 2.9, 3.65 and 20 ns | met in both modes at every corner |
-| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | 0.194 ns (slow) |
-| Clock slew at every tree pin | 150 ps typical, 230 ps slow | 202.3 and 327.1 ps, over at 2 pins of the s_axis port branch (miss, signoff/pending) |
+| Port-register clock arrival | within 0.5 ns of the mean of all flip-flops | 0.193 ns (slow) |
+| Clock slew at every tree pin | 150 ps typical, 230 ps slow | 115.5 and 149.1 ps |
 | Static IR drop | 3% per rail | 0.084% VDD, 0.052% VSS |
-| Register-file read | one cycle with write-through | worst read setup +0.677 ns (select, port 0) |
+| Register-file read | one cycle with write-through | worst read setup +0.676 ns (select, port 0) |
 | Operand read to writeback | at most 6 cycles | 5 cycles by design |
 | Line and branch coverage | 90% each | 100% and 100% |
 | Mutants caught | 26 of 30, 14 of 20 control | 29 of 30, 18 of 20 |
 
 ## Status
 
-**`galium_vdsp8` is not signed off.** Run 30 cloned commit 69b6b2c into an empty checkout with an
+**`galium_vdsp8` is signed off.** Run 31 cloned commit 9e98786 into an empty checkout with an
 empty build folder and ran `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` there. The flow took
-3 h 16 min to GDS, and the sign-off command gave SIGNOFF PASS with 29 checks passed and frozen,
+3 h 01 min to GDS, and the sign-off command gave SIGNOFF PASS with 29 checks passed and frozen,
 rebuilt, levels, faults and record not applicable (the run wrote its figures to runs/signoff.csv
-instead of comparing them). The scan shift, four-state, targets, register-file and power scripts
-passed. The clock-tree script failed: the net between the s_axis port branch's two delay buffers
-has 202.3 ps of slew at typical and 327.1 ps at slow, against 150 and 230, because the ECO stage
-sized them buf_16 behind buf_1 to aim the branch's arrival. Commit 64700ee makes that sizing
-keep every clock net under 0.18 ns at slow. It changes a tree-stage input, and the flow with it
-has not been laid out yet. signoff/pending lists the miss. `make views` and `make check-views`
-ran on run 30's final database, the best routed database, and passed.
+instead of comparing them). The scan shift, four-state, targets, register-file, clock-tree and
+power scripts passed, and `make signoff` exited 0. `make views` and `make check-views` ran on
+run 31's final database and passed.
 
 The state banks stand 2.18 um apart (the specification, Floorplan). Sign-off's drc counts no
 marker that lies between two of the kit's macros, so a spacing fault between macros cannot fail
 it. signoff/pending lists that as a `tool:` row, and the floorplan check (`make check-floorplan`,
 part of `make ci`) stands in: it fails unless every pair of macros stands at least 1.80 um apart.
+The kit's deck run on run 31's GDS itself, SRAM layouts included, finds only the SRAMs' own
+off-grid Metal1 pin shapes (integration notes, Known limits).
 
 ### RTL freeze
 
@@ -62,7 +60,7 @@ The derivative's RTL froze at commit 4835a31 with `THREADS` = 8, at 38,347 synth
 1,903.20 x 1,258.74 um and a die of 1,923.36 x 1,281.42 um (2,464,632 um2), which the flow keeps
 and the locked limits hold as a die-area goal. The specification's Floorplan section derives it.
 The register-port repair (commit 65f3625) is the one RTL change since the freeze, and runs 29
-and 30 laid it out again at the same outline.
+to 31 laid it out again at the same outline.
 
 Its 46,358 placed cells are 50% over the requirement's size of about 31,000 placed cells. The
 specification's Size section gives the parts. Known weaknesses that do not fail a check, three
