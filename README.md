@@ -97,7 +97,8 @@ It runs the model's self-test, checks that the committed test cases are what the
 writes, runs the sign-off command's lock, design, bench, coverage and mutant checks on the RTL,
 takes the flow through placement, checks the floorplan, and runs the sign-off command's early
 check on the placed database. The function checks and the flow run side by side. It passed in
-17.7 minutes at eight threads on a clean clone of commit 0f42a80 with an empty HOME.
+20.1 minutes at eight threads on a clean clone of commit ae695db with an empty HOME, while
+`make views` shared the machine.
 
 `make signoff` builds the design to GDS, its ECO stage on the routed database included, and then
 runs the whole sign-off and the project's own checks: the scan shift, the four-state runs, the
