@@ -515,8 +515,8 @@ Known limits
   arbitration, which the ``discard`` run exercises only with short waits.
 * The kit's SRAM layouts draw Metal1 pin shapes off the 5 nm grid, and the
   kit's KLayout deck flags them as ``metal1_pin_Offgrid``: 1,024 markers in
-  a lone 256x64 instance and 512 in a lone 256x32 one, in R0 and in MX
-  alike. On run 31's GDS the deck (deep mode, every table but density) gave
+  a lone 256x64 instance, in R0 and in MX alike, and 512 in a lone 256x32
+  one in R0. On run 31's GDS the deck (deep mode, every table but density) gave
   5,632 markers, exactly those of the six macros, and no other, and so did
   its extra rules on run 30's GDS, which has the same macro placement.
   Sign-off's drc keeps the kit's macros as black boxes, so it does not count

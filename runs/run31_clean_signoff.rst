@@ -129,9 +129,9 @@ rules (``run_drc.py --run_mode=deep --mp=4 --no_density
     metal1_pin_Offgrid  5120 in galium_vdsp8, 512 in RM_IHPSG13_1P_256x32_c2_bm_bist
 
 The 5,120 at the top lie inside the five 256x64 macros, 1,024 in each. A
-lone macro in R0 or MX gives the same counts (1,024 for the 256x64, 512
-for the 256x32), so every marker belongs to the kit's SRAM layout, whose
-Metal1 pin shapes are off the 5 nm grid. There is no M2.b or NW.b1 marker.
+lone 256x64 in R0 or in MX gives the same 1,024, and a lone 256x32 in R0
+gives 512, so every marker belongs to the kit's SRAM layout, whose Metal1
+pin shapes are off the 5 nm grid. There is no M2.b or NW.b1 marker.
 The extra rules ran on run 30's GDS, with the same macro placement, in
 3 h 9 min and added no marker. The integration notes, Known limits, list
 the SRAMs' markers for the chip.
